@@ -1,0 +1,1 @@
+"""Bit-exact integer model of the Kendal-CSI engine."""
