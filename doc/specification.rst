@@ -114,7 +114,7 @@ are in its chapter.
 Quantity                         Bits    Scale
 ===============================  ======  =========================================
 RE and serving channel I/Q       12      ADC LSB
-Neighbor estimate (sum of 4)     16      exact sum of four 13-bit despread values
+Neighbor estimate (sum of 4)     16      exact sum of four 14-bit despread values
 Residual                         14      ADC LSB, held in a 16-bit SRAM field
 Covariance accumulator           28      ADC LSB squared, saturating per add
 Stored covariance                16      accumulator >> ``cov_shift``, rounded

@@ -1,0 +1,204 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and later by a second reading of the same two
+documents. Each finding below gives the failing case, its severity, what the
+design does about it and the test or run that covers it. Bench runs are named
+as in ``verification.rst`` (``+test=NAME``). A finding stays open until its
+test or run exists and passes, and the status column gives the state at the
+commit that last changed this table.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A root gate closed during reset keeps the flops behind it, lanes
+       included, from ever being reset, so a stale lane result reaches
+       subband 0 after a reset.
+     - high
+     - The synchronized reset lasts at least four cycles with the clock
+       running and forces every root gate open. The lanes' ``rst_n`` comes
+       from a flop on the ungated clock.
+     - ``core_reset``, gate-level runs from random starts
+     - open
+   * - 2
+     - A reset of one domain alone fires or hangs a toggle crossing: a
+       fabric reset clears the start toggle and the core starts on default
+       words, and a core reset during a debug read hangs the bus or ends it
+       OKAY with reset data.
+     - high
+     - Each reset crosses as a synchronized level. Toggle receivers copy
+       their synchronizer output into their reference while either reset is
+       active. Start and debug accesses get ERROR while the core is in
+       reset, and a waiting debug read ends with ERROR on core reset or
+       after 16 ``hclk`` cycles.
+     - ``core_reset``, ``fabric_reset``, ``errors``
+     - open
+   * - 3
+     - A configuration write right behind START lands inside the core's
+       capture window (cell ID 0x0FF to 0x100 captured as 0x1FF).
+     - high
+     - START sets a fabric busy flag at once, and configuration writes and a
+       second START get ERROR from the next cycle on.
+     - ``errors``
+     - open
+   * - 4
+     - The first AHB transfer after ``hresetn`` rises is lost while
+       ``ahb_hreadyout`` already reads 1.
+     - high
+     - The address-phase register is not reset, and ``ahb_hreadyout`` stays
+       low in a data phase until the internal fabric reset has released.
+     - ``fabric_reset``
+     - open
+   * - 5
+     - The Cholesky step meets zero or negative pivots: a rank-1 covariance
+       with no load, or saturated diagonal sums.
+     - high
+     - Every pivot is clamped to at least the larger of the load and one
+       LSB, in the model and the RTL, and clamps are counted.
+     - model tests, ``numeric``
+     - open
+   * - 6
+     - The lane column (3 x 38 um plus channels) is taller than the core,
+       and the core was sized as if the lanes were loose cells.
+     - high
+     - Utilization is counted per level with macros at their outlines. The
+       lanes are 65 x 35 um in one column (two columns of two for four
+       lanes).
+     - CI floorplan check, placed run
+     - open
+   * - 7
+     - The four 256x128 SRAMs leave no room for the west logic, and about
+       five hold buffers per SRAM input were not budgeted.
+     - high
+     - Two mirrored pairs with pin edges facing a shared channel. SRAM clocks
+       are early to cover the 50 ps input hold, and the remaining hold
+       buffers are counted.
+     - placed and clock-tree runs
+     - open
+   * - 8
+     - Registering ``rpt_ready`` or the AHB control inputs breaks the
+       handshakes (a lost or repeated beat, a stale read, a wait state on
+       IDLE).
+     - high
+     - ``rpt_ready`` drives the report register's load enable directly, and
+       ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` decode straight
+       into the response and the address phase.
+     - ``stalls``, ``errors``, sign-off timing of those paths
+     - open
+   * - 9
+     - A core reset alone puts ``ch_*`` and ``rpt_*`` out of step with the
+       next report.
+     - high
+     - ``re_first``, ``ch_first`` and ``rpt_last`` mark report boundaries,
+       and an armed engine discards everything before the marked beat.
+     - ``core_reset``
+     - open
+   * - 10
+     - The one-lane-busy power case never occurs because every lane works
+       on every report.
+     - medium
+     - A lane-enable mask captured at start selects the lanes, and a
+       one-lane report is bit-exact.
+     - ``one_lane``, idle-lane power script
+     - open
+   * - 11
+     - Read-modify-writes on ``ram_nest0`` collide across a symbol boundary
+       (cell ID 0, k = 1197 in l = 4 then k = 0 in l = 7), and the last
+       estimator write meets the canceller's first read.
+     - high
+     - A hold buffer in the estimator defers a write that meets a read, and
+       the canceller reads each half RB once.
+     - ``vshift``, ``workload``
+     - open
+   * - 12
+     - No CSI-IM sample lies on a neighbor CRS position, so the CRS
+       subtraction is dead logic.
+     - medium
+     - The four sample positions are configured and may fall on CRS
+       positions. The regenerator keeps Gold state for the sample symbols.
+     - ``crs_samples``
+     - open
+   * - 13
+     - The estimator rounded four times by scaling each CRS by the power
+       offset before summing.
+     - low
+     - Despread with unscaled signs and sum exactly in 16 bits. The offset
+       is applied once, in the canceller.
+     - model tests, ``numeric``
+     - open
+   * - 14
+     - The kit was said to ship a model for ``fakeram7_128x64``.
+     - rejected
+     - The kit ships an empty stub, so the project writes its own model.
+     - not applicable
+     - closed
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 15
+     - A core reset during a report leaves the fabric busy flag set, since
+       the aborted report never sends its done toggle.
+     - high
+     - The busy flag is cleared while the synchronized core-reset level is
+       active in the fabric domain.
+     - ``core_reset``
+     - open
+   * - 16
+     - The power offset is applied to a CRS estimate that already contains
+       it, so at -6 dB 75% of a noise-free CRS remains after cancellation.
+     - high
+     - The offset p is the CRS-to-data amplitude ratio. The data layer uses
+       the estimate scaled by 1/p, and the CRS is rebuilt from that and the
+       regenerated p times QPSK, so p cancels.
+     - model tests at every PA, ``crs_samples``
+     - open
+   * - 17
+     - The serving channel stream can stay one report behind the RE stream
+       when START comes after ``re_first`` has passed.
+     - high
+     - ``re_id`` and ``ch_id`` carry a report number, and the engine
+       discards serving channel beats until ``ch_first`` with the locked
+       ``re_id``.
+     - ``errors``, ``core_reset``
+     - open
+   * - 18
+     - After a fabric reset a new START is accepted while the old report is
+       still running, and the old report's done toggle completes it.
+     - high
+     - A core-running level crosses through a synchronizer that the fabric
+       reset does not clear, and the engine counts as busy while it is set.
+     - ``fabric_reset``
+     - open
+   * - 19
+     - A debug read after a timed-out one can complete with the earlier
+       read's data.
+     - high
+     - After a timeout the request stays outstanding (``DBG_STALE``) and
+       further debug reads get ERROR until its acknowledge has arrived and
+       been discarded, or a reset has cleared both sides.
+     - ``errors``
+     - open
