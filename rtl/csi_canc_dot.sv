@@ -1,0 +1,132 @@
+// Sum of products left in carry-save form: Booth rows and a 3:2 tree
+module csi_canc_dot #(
+  parameter int       PAIRS = 1,
+  parameter int       X_BITS = 8,
+  parameter int       M_BITS = 12,
+  parameter int       WIDTH = 24,
+  parameter bit [WIDTH-1:0] BIAS = '0,
+  parameter int       OUTPUTS = 2
+) (
+  input  logic signed [X_BITS-1:0] x [PAIRS],
+  input  logic signed [M_BITS-1:0] m [PAIRS],
+  input  logic [PAIRS-1:0]         negate,
+  output logic [WIDTH-1:0]         rows [OUTPUTS]
+);
+
+  localparam int DIGITS = X_BITS / 2;
+  localparam int ROWS = PAIRS * DIGITS + 1;
+
+  function automatic int after(input int first, input int levels);
+    int count;
+    count = first;
+    for (int l = 0; l < levels; l++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int depth(input int first);
+    int count;
+    int levels;
+    count = first;
+    levels = 0;
+    while (count > OUTPUTS) begin
+      count = count - count / 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = depth(ROWS);
+
+  logic [WIDTH-1:0] tree [LEVELS+1][ROWS];
+
+  // Booth rows
+  // The +1 of a negative digit sits in the empty low bits of the next row.
+  // The last digits have no next row, so they are counted into the bias row.
+  logic [PAIRS-1:0] last;
+  logic [WIDTH-1:0] tail;
+
+  always_comb begin
+    tail = BIAS;
+    for (int p = 0; p < PAIRS; p++) begin
+      tail = tail + (WIDTH'(last[p]) << (2 * DIGITS - 2));
+    end
+  end
+
+  assign tree[0][ROWS-1] = tail;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : pair
+    logic [DIGITS-1:0] neg;
+
+    for (genvar k = 0; k < DIGITS; k++) begin : digit
+      logic             high;
+      logic             middle;
+      logic             low;
+      logic             one;
+      logic             two;
+      logic [WIDTH-1:0] part;
+      logic [WIDTH-1:0] shifted;
+
+      assign high = x[p][2*k+1];
+      assign middle = x[p][2*k];
+      if (k == 0) begin : first
+        assign low = 1'b0;
+      end else begin : later
+        assign low = x[p][2*k-1];
+      end
+      assign one = middle ^ low;
+      assign two = (high & ~middle & ~low) | (~high & middle & low);
+      assign neg[k] = high ^ negate[p];
+
+      always_comb begin
+        part = '0;
+        if (one) begin
+          part = WIDTH'(m[p]);
+        end else if (two) begin
+          part = WIDTH'(m[p]) << 1;
+        end
+        shifted = (part ^ {WIDTH{neg[k]}}) << (2 * k);
+      end
+
+      if (k == 0) begin : alone
+        assign tree[0][p*DIGITS] = shifted;
+      end else begin : with_carry
+        assign tree[0][p*DIGITS+k] = shifted | (WIDTH'(neg[k-1]) << (2 * k - 2));
+      end
+    end
+
+    assign last[p] = neg[DIGITS-1];
+  end
+
+  // 3:2 compression
+  for (genvar l = 0; l < LEVELS; l++) begin : level
+    localparam int COUNT = after(ROWS, l);
+    localparam int GROUPS = COUNT / 3;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : compress
+      logic [WIDTH-1:0] a;
+      logic [WIDTH-1:0] b;
+      logic [WIDTH-1:0] c;
+
+      assign a = tree[l][3*g];
+      assign b = tree[l][3*g+1];
+      assign c = tree[l][3*g+2];
+      assign tree[l+1][2*g] = a ^ b ^ c;
+      assign tree[l+1][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+
+    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : pass
+      assign tree[l+1][r-GROUPS] = tree[l][r];
+    end
+
+    for (genvar r = COUNT - GROUPS; r < ROWS; r++) begin : unused
+      assign tree[l+1][r] = '0;
+    end
+  end
+
+  for (genvar r = 0; r < OUTPUTS; r++) begin : out
+    assign rows[r] = tree[LEVELS][r];
+  end
+
+endmodule
