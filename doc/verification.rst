@@ -1,0 +1,267 @@
+============
+Verification
+============
+
+The engine is verified by two self-checking testbenches written from the
+specification and the engine interface, not from the RTL.
+``tb/csi_engine_tb.sv`` drives ``csi_engine`` with its default parameters
+(three lanes) through its ports only, and ``tb/csi_lane_tb.sv`` drives one
+``csi_lane``. Neither bench computes an expected value itself. Stimulus,
+register writes and every expected report beat, SRAM word and lane result
+come from the bit-exact model through the case files that
+``tests/gen_cases.py`` writes into ``tests/cases/``, and the benches read them
+with ``$readmemh``.
+
+A run prints one ``MISMATCH`` line per difference (the first 40 in full, the
+rest counted), with the simulation time, the step it was in, the expected
+value and the value seen. It ends with ``BENCH PASS`` or with ``BENCH FAIL``
+and the number of mismatches. A watchdog ends a hung run with
+``BENCH FAIL``, and a stream or bus that stops answering ends it earlier with
+a message that says where.
+
+Engine testbench
+================
+
+Clocks and drives
+-----------------
+
+``clk`` takes its period from ``+period_ns`` (0.9042 ns in sign-off) and
+``hclk`` runs at 2.5 ns with an offset, so the two domains never share an
+edge pattern. The bench drives every input on the falling edge of its clock
+and samples every output on the rising edge. We keep to this because
+Verilator runs a non-blocking assignment in an initial block as a blocking
+one, which would race the DUT's port registers on a rising edge.
+
+AHB manager
+-----------
+
+Transfers are queued and run as one AHB-Lite sequence, the address phase of
+each transfer overlapping the data phase of the one before. Every response is
+checked, not only read data:
+
+* A transfer must end with ``ahb_hreadyout`` high and the response the step
+  expects (OKAY or ERROR).
+* ERROR must take two cycles, the first with ``ahb_hreadyout`` low, and no
+  wait state may follow its first cycle.
+* An IDLE transfer with ``ahb_hsel`` high must complete at once with OKAY.
+* A transfer still waiting after 256 cycles ends the run.
+
+``ahb_hready`` is the bench's interconnect multiplexer. It follows
+``ahb_hreadyout`` during the engine's data phases. The stalls run also
+addresses a second subordinate (``ahb_hsel`` low) that holds ``ahb_hready``
+low for up to three cycles, so the engine must keep the next address phase
+pending meanwhile.
+
+Streams and report sink
+-----------------------
+
+The RE source sends the 5,200 beats of ``re.hex`` with ``re_first`` and
+``re_id`` on beat 0. On other beats ``re_id`` is random, and in gaps
+``re_first`` and ``re_data`` are random. The serving channel source offers
+the 400 beats of ``ch.hex`` and holds each one until it is taken
+(``ch_valid`` and ``ch_ready`` high at a rising edge). The report sink drives
+``rpt_ready`` in one of four patterns (always high, toggling every cycle,
+random, held low).
+
+Rules checked in every cycle of every run:
+
+=====================================================  ==========================================
+Rule                                                   Check
+=====================================================  ==========================================
+No port takes a transfer while the core is in reset    ``ch_ready`` and ``rpt_valid`` low from
+                                                       the fifth core cycle with ``rst_n`` low
+Serving beats are taken only for a running report      ``ch_ready`` low between reports, from the
+                                                       fifth cycle after ``rst_n`` rises
+A waiting report beat is held                          ``rpt_valid``, ``rpt_last`` and
+                                                       ``rpt_data`` unchanged until taken
+Report beats are bit-exact and complete                every taken beat equals the model's,
+                                                       ``rpt_last`` on beat 3 only, no beat when
+                                                       no report is due
+=====================================================  ==========================================
+
+One report
+----------
+
+Every report in every run goes through the same steps:
+
+#. The register writes of ``regs.hex``, then START (CTRL bit 0).
+#. The streams start 48 core cycles after the START data phase ends. Both
+   sources run at once, and the serving channel stream is offered from the
+   beginning, so ``ch_ready`` alone paces it.
+#. The report is compared beat by beat as it leaves. Beat 3 is expected to
+   carry the REs dropped and the serving beats discarded by this run's
+   stimulus, which is 0 unless the run sends such beats on purpose.
+#. STATUS is polled until BUSY clears. LAST_ID must equal the report number
+   and REPORTS must have grown by one. DROPPED, DISCARDED and CLAMPS must
+   match beat 3 and beat 0.
+#. The debug window reads SRAMs back word by word (DBG_ADDR, then DBG_DATA0
+   to DBG_DATA3, back to back) and every word is compared with the case
+   file. For the 64-bit SRAMs DBG_DATA2 and DBG_DATA3 must read zero, which
+   is checked on words 0 and 1. ``ram_nest1`` is skipped in one-port cases,
+   because it is never written there.
+
+The workload run prints ``FIGURE report_cycles``, the core cycles from the
+rising edge that takes RE beat 5,199 to the one that takes the last report
+beat, with ``rpt_ready`` and ``ch_valid`` high and every lane enabled. It
+also prints ``FIGURE lanes``, read from the ID register.
+
+Runs
+----
+
+Each run is one plusargs entry (``+test=NAME``, and ``+case=NAME`` to change
+its case). Sign-off allows 40 s for all runs together. Most of the simulated
+time goes into debug-window reads (about 20 ns per DBG_DATA read), so each run
+reads back only the SRAMs that its cases are about, and the workload run
+reads all of them.
+
+==============  ===============================  ==================================================
+Run             Cases                            What it checks
+==============  ===============================  ==================================================
+workload        basic                            Sustained report with every lane, streams back to
+                                                 back. Report, status, counters and every word of
+                                                 all nine SRAMs. Prints the throughput figures.
+one_lane        one_lane                         Lane mask 1, same report bit-exact as basic, and
+                                                 ``ram_score``.
+stalls          basic, twice                     First report with ``rpt_ready`` toggling every
+                                                 cycle, 20% RE gaps and 30% serving gaps. Second
+                                                 with random ``rpt_ready``, 5% RE gaps and 70%
+                                                 serving gaps, registers written and read back
+                                                 between foreign transfers and IDLE cycles, and
+                                                 ``ram_score`` read back to back with IDLE and
+                                                 foreign transfers mixed in.
+core_reset      basic, four reports              ``rst_n`` pulsed in the neighbor phase (RE beat
+                                                 2,000), after serving beat 150 (in the middle of
+                                                 RB 37) and with report beat 1 waiting. During each
+                                                 reset STATUS shows CORE_RESET without BUSY, START
+                                                 and debug reads get ERROR, and the streams keep
+                                                 offering beats. In the first cycle after each
+                                                 reset a CELL write and read and a marked RE and
+                                                 serving beat are sent, and the engine must stay
+                                                 idle. Then a full report, ``ram_smp0`` and
+                                                 ``ram_score``. Last, four debug reads are each
+                                                 met by a core reset and must end with ERROR or
+                                                 the right word, leaving DBG_STALE clear.
+fabric_reset    two_port, two reports            ``hresetn`` pulsed while the lanes score. A write
+                                                 and a read of DBG_ADDR in the first cycle after it
+                                                 rises, registers back at their reset values,
+                                                 STATUS busy, START and debug reads ERROR until the
+                                                 old report ends. That report must be bit-exact
+                                                 with the configuration it captured, and so must
+                                                 ``ram_nest1``. Then ``hresetn`` is pulsed while
+                                                 idle with a CELL write and read in the first
+                                                 cycle, and a second report follows.
+errors          basic                            Unmapped offsets, writes to read-only registers,
+                                                 byte, halfword and misaligned transfers. START
+                                                 refused for CELL_ID 504 and 511, MOD 3, three
+                                                 sample symbols, symbol 14, subcarrier 12, an
+                                                 empty lane mask and a lane that does not exist.
+                                                 CELL, SAMPLE, SCALE, LANES and START right behind
+                                                 an accepted START, and a debug read while busy.
+                                                 37 unmarked REs and a six-beat serving stream
+                                                 with the wrong ``ch_id`` ahead of the report,
+                                                 counted in beat 3 and the registers. A debug read
+                                                 with ``clk`` stopped, DBG_STALE, and fresh data
+                                                 only once ``clk`` runs again.
+crs_samples     crs_samples                      Sample REs on neighbor CRS positions of both
+                                                 ports. Report, the sample SRAMs and the
+                                                 covariance SRAMs.
+vshift          vshift0 to vshift5               Six reports back to back, every v_shift, one and
+                                                 two ports. Report, ``ram_nest0`` and
+                                                 ``ram_nest1``.
+numeric         fullscale, rankdef, saturate,    Full-scale input at PA index 0, rank-deficient
+                saturate_shift0                  covariance with no load, saturating sums at
+                                                 COV_SHIFT 15 and 0. Report, CLAMPS and the four
+                                                 covariance SRAMs.
+==============  ===============================  ==================================================
+
+Where the specification leaves a detail open, the bench takes the reading
+below. A change to any of them must be made in the bench as well.
+
+* The engine is armed for ``re_first`` within 48 core cycles after the START
+  data phase ends.
+* DROPPED and DISCARDED count from START. REs sent while no report is armed
+  do not appear in the next report.
+* STATUS.REPORTS counts finished reports, so a report aborted by a core
+  reset leaves it unchanged.
+* A debug read with ``clk`` stopped keeps ``ahb_hreadyout`` low for 16 to
+  18 ``hclk`` cycles, the first ERROR cycle included.
+* A configuration write in the first cycle after a core reset gets OKAY,
+  since the core reset has cleared the fabric busy flag.
+* After a fabric reset during a report, STATUS.BUSY reads 1 until the
+  report ends, and DBG_ADDR can be written.
+
+Lane testbench
+==============
+
+The lane bench loads G of RB 0 and then sends the jobs of ``jobs.hex`` one
+every eight cycles. G of the next RB is loaded in the gap after the last job
+of an RB, with column 3 in the cycle after that job on even RBs and in the
+cycle before the next job on odd RBs, the two ends of the window that the
+lane allows. With ``+gaps=1`` a quarter of the jobs get 0 to 23 extra idle
+cycles, and G lands at a random place in the gap. Every result must match
+``res.hex`` in order, bit for bit, and at the same latency as the first one.
+A result with no job outstanding, or a missing result, fails the run.
+
+==================================  ====================================================
+Run                                 What it checks
+==================================  ====================================================
+``+case=lane_random``               40 RBs of random G, all 32 hypotheses, jobs every
+                                    eight cycles
+``+case=lane_corner``               zero, full-scale and saturating G
+``+case=lane_random +gaps=1``       the same results with random job spacing and G timing
+==================================  ====================================================
+
+Coverage of the design review
+=============================
+
+========  ====================================================================
+Fault     Runs
+========  ====================================================================
+1         ``core_reset`` (reports after resets in every phase compared with the
+          model), gate-level runs from random starts
+2         ``core_reset``, ``fabric_reset``, ``errors``
+3         ``errors`` (writes and START right behind START)
+4         ``fabric_reset`` (write and read in the first cycle, busy and idle)
+5         ``numeric`` (rankdef, saturate, CLAMPS)
+8         ``stalls`` (``rpt_ready`` toggling, back-to-back AHB transfers with
+          IDLE and foreign transfers)
+9         ``core_reset`` (reset in mid-stream on each stream and during the
+          report)
+10        ``one_lane``
+11        ``vshift``, ``workload``
+12        ``crs_samples``
+13        ``numeric`` (fullscale), beside the model tests
+15        ``core_reset`` (STATUS not busy after each reset, START accepted)
+16        ``crs_samples``
+17        ``errors`` (foreign ``ch_id`` stream), ``core_reset``
+18        ``fabric_reset`` (START and debug reads refused during the old report)
+19        ``errors`` (stopped ``clk``, DBG_STALE, no stale data)
+========  ====================================================================
+
+Faults 6 and 7 concern the floorplan and the clock tree and are left to the
+flow's checks.
+
+Building and running
+====================
+
+The benches are built with Verilator 5 (``--binary --timing``). The engine
+bench needs the ASAP7 cell models for the clock-gate cell, the fakeram
+models and ``tb/models/fakeram7_128x64.v``. The kit's fakeram models OR a
+write into the old word. Sign-off corrects that itself, so for our own runs
+we build against a copy made outside the repository in which a write
+replaces the word, and the repository holds no copy of a kit file.
+A build takes about five minutes, almost all of it C++ compilation.
+
+What is not checked
+===================
+
+* Scan: ``test_mode``, ``scan_en`` and ``scan_in`` are held low and
+  ``scan_out`` is not looked at. Scan has its own shift simulation.
+* Parameters other than the default (two or four lanes).
+* RE beats after beat 5,199 of a report, and serving beats beyond the 400 of
+  a report.
+* Power: the one-lane run shows the function of a masked lane, not that its
+  clock is gated or its inputs isolated.
+* The debug window is compared after a report only. Reads of words beyond
+  the ones a report writes are not made.
+* A fabric reset during a waiting debug read, and both resets at once.

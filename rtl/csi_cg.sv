@@ -1,0 +1,16 @@
+// Root clock gate around the kit's integrated clock-gating cell
+module csi_cg (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(scan_en),
+    .GCLK(gclk)
+  );
+
+endmodule

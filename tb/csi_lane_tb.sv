@@ -1,0 +1,216 @@
+// Self-checking testbench for one scoring lane, driven by model vectors
+`timescale 1ns/1ps
+
+module csi_lane_tb;
+
+  localparam int MAX_RBS = 256;
+  localparam int MAX_JOBS = MAX_RBS * 32;
+  localparam int JOB_SPACING = 8;
+
+  // Clock and reset
+  real period_ns = 0.9042;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9042;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // DUT ports
+  logic g_valid = 1'b0;
+  logic [1:0] g_col = '0;
+  logic [127:0] g_data = '0;
+  logic job_valid = 1'b0;
+  logic [4:0] job_hyp = '0;
+  logic res_valid;
+  logic [4:0] res_hyp;
+  logic [11:0] res_se0;
+  logic [11:0] res_se1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [1:0] scan_in = '0;
+  logic [1:0] scan_out;
+
+  csi_lane dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .g_valid(g_valid),
+    .g_col(g_col),
+    .g_data(g_data),
+    .job_valid(job_valid),
+    .job_hyp(job_hyp),
+    .res_valid(res_valid),
+    .res_hyp(res_hyp),
+    .res_se0(res_se0),
+    .res_se1(res_se1),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Error reporting
+  int errors = 0;
+
+  function automatic void mismatch(string message);
+    errors++;
+    if (errors <= 30)
+      $display("MISMATCH t=%0t %s", $time, message);
+  endfunction
+
+  task automatic finish_bench(string name);
+    if (errors == 0)
+      $display("BENCH PASS %s", name);
+    else
+      $display("BENCH FAIL %s: %0d mismatches", name, errors);
+    $finish;
+  endtask
+
+  real limit_us = 100.0;
+
+  initial begin
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog expired");
+    $finish;
+  end
+
+  // Vectors
+  logic [31:0] meta_mem [0:1];
+  logic [127:0] g_mem [0:4 * MAX_RBS - 1];
+  logic [7:0] jobs_mem [0:MAX_JOBS - 1];
+  logic [31:0] res_mem [0:MAX_JOBS - 1];
+  int rbs;
+  int jobs_per_rb;
+  int total_jobs;
+
+  // Result monitor: in order, at a fixed latency
+  longint cycle = 0;
+  longint job_cycle [0:MAX_JOBS - 1];
+  int jobs_sent = 0;
+  int results = 0;
+  int latency = -1;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (job_valid && rst_n) begin
+      job_cycle[jobs_sent] = cycle;
+      jobs_sent = jobs_sent + 1;
+    end
+    if (res_valid && rst_n) begin
+      if (results >= jobs_sent || results >= total_jobs) begin
+        mismatch($sformatf("result %h %h %h with no job outstanding", res_hyp, res_se0, res_se1));
+      end else begin
+        if ({3'b000, res_hyp, res_se0, res_se1} !== res_mem[results])
+          mismatch($sformatf("job %0d (RB %0d, hyp %0d): got hyp %0d se0 %0d se1 %0d, expected hyp %0d se0 %0d se1 %0d",
+                             results, results / jobs_per_rb, jobs_mem[results][4:0], res_hyp, res_se0, res_se1,
+                             res_mem[results][28:24], res_mem[results][23:12], res_mem[results][11:0]));
+        if (latency < 0)
+          latency = int'(cycle - job_cycle[results]);
+        else if (int'(cycle - job_cycle[results]) != latency)
+          mismatch($sformatf("job %0d: latency %0d cycles, earlier jobs took %0d", results,
+                             cycle - job_cycle[results], latency));
+      end
+      results = results + 1;
+    end
+  end
+
+  task automatic load_g(int rb);
+    for (int column = 0; column < 4; column++) begin
+      g_valid <= 1'b1;
+      g_col <= 2'(column);
+      g_data <= g_mem[4 * rb + column];
+      @(negedge clk);
+    end
+    g_valid <= 1'b0;
+    g_col <= 2'($urandom);
+    g_data <= {$urandom, $urandom, $urandom, $urandom};
+  endtask
+
+  task automatic idle(int count);
+    for (int i = 0; i < count; i++) begin
+      job_hyp <= 5'($urandom);
+      @(negedge clk);
+    end
+  endtask
+
+  string name = "lane_random";
+  string root = "tests/cases";
+  int gaps = 0;
+  int seed = 1;
+
+  initial begin
+    int extra;
+    int offset;
+    int job;
+    void'($value$plusargs("case=%s", name));
+    void'($value$plusargs("cases=%s", root));
+    void'($value$plusargs("gaps=%d", gaps));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    meta_mem[0] = '0;
+    meta_mem[1] = '0;
+    $readmemh({root, "/", name, "/meta.hex"}, meta_mem);
+    rbs = int'(meta_mem[0]);
+    jobs_per_rb = int'(meta_mem[1]);
+    if (rbs < 1 || rbs > MAX_RBS || jobs_per_rb < 1 || jobs_per_rb > 32) begin
+      mismatch($sformatf("meta.hex gives %0d RBs of %0d jobs", rbs, jobs_per_rb));
+      finish_bench(name);
+    end
+    total_jobs = rbs * jobs_per_rb;
+    $readmemh({root, "/", name, "/g.hex"}, g_mem, 0, 4 * rbs - 1);
+    $readmemh({root, "/", name, "/jobs.hex"}, jobs_mem, 0, total_jobs - 1);
+    $readmemh({root, "/", name, "/res.hex"}, res_mem, 0, total_jobs - 1);
+    $display("case %s: %0d RBs, %0d jobs each, gaps %0d", name, rbs, jobs_per_rb, gaps);
+
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    @(negedge clk);
+
+    // G of RB 0, then jobs every eight cycles or with random gaps.
+    // G of the next RB goes in the gap after the last job of an RB.
+    load_g(0);
+    idle(1 + (gaps != 0 ? int'($urandom % 6) : 0));
+    job = 0;
+    for (int rb = 0; rb < rbs; rb++) begin
+      for (int slot = 0; slot < jobs_per_rb; slot++) begin
+        extra = 0;
+        if (gaps != 0 && int'($urandom % 4) == 0)
+          extra = int'($urandom % 24);
+        job_valid <= 1'b1;
+        job_hyp <= jobs_mem[job][4:0];
+        @(negedge clk);
+        job_valid <= 1'b0;
+        job++;
+        if (slot == jobs_per_rb - 1 && rb + 1 < rbs) begin
+          if (gaps != 0)
+            offset = int'($urandom % (4 + extra));
+          else
+            offset = (rb % 2 == 0) ? 0 : 3;
+          idle(offset);
+          load_g(rb + 1);
+          idle(JOB_SPACING - 5 - offset + extra);
+        end else begin
+          idle(JOB_SPACING - 1 + extra);
+        end
+      end
+    end
+
+    // drain
+    for (int i = 0; i < 200 && results < total_jobs; i++)
+      @(posedge clk);
+    repeat (16) @(posedge clk);
+    if (results != total_jobs)
+      mismatch($sformatf("%0d results for %0d jobs", results, total_jobs));
+    $display("%0d jobs, %0d results, latency %0d cycles", total_jobs, results, latency);
+    finish_bench(name);
+  end
+
+endmodule
