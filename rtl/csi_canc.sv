@@ -1,9 +1,9 @@
-// Canceller. Each sample RE reads the port-0 and port-1 estimates of both
-// half RBs of its RB on its first beat, and a fixed twelve-cycle pipeline
-// removes the neighbor CRS or the sliced neighbor data symbol and writes the
-// residual. Per half RB we keep the estimates, 8-bit mantissas for the MRC,
-// a slicing threshold and the reconstruction base, each set switching over
-// in the cycle in which the first sample RE of the RB reaches its user.
+// Canceller. The first sample RE of an RB reads the port-0 and port-1
+// estimates of both its halves, and a fixed eleven-stage pipeline removes the
+// neighbor CRS or the sliced neighbor data symbol and writes the residual.
+// Per half RB we keep the estimates, 6-bit mantissas for the MRC, a slicing
+// threshold and the reconstruction base, and each of them is loaded in the
+// cycle in which the first sample RE of the RB reaches the stage that uses it.
 module csi_canc (
   input  logic         clk,
   input  logic         rst_n,
@@ -44,35 +44,37 @@ module csi_canc (
   output logic         canc_busy
 );
 
-  // symbol scale table
-  logic [15:0] scale;
+  // gain table
+  logic [11:0] gain;
+  logic [1:0]  mode;
 
   always_ff @(posedge clk) begin
+    mode <= (cfg_mod == 2'd3) ? 2'd0 : cfg_mod;
     case ({cfg_pa, cfg_mod})
-      5'b000_01: scale <= 16'd7345;
-      5'b000_10: scale <= 16'd3584;
-      5'b001_01: scale <= 16'd8462;
-      5'b001_10: scale <= 16'd4129;
-      5'b010_01: scale <= 16'd10374;
-      5'b010_10: scale <= 16'd5062;
-      5'b011_01: scale <= 16'd11953;
-      5'b011_10: scale <= 16'd5832;
-      5'b100_01: scale <= 16'd14654;
-      5'b100_10: scale <= 16'd7151;
-      5'b101_01: scale <= 16'd16442;
-      5'b101_10: scale <= 16'd8023;
-      5'b110_01: scale <= 16'd18449;
-      5'b110_10: scale <= 16'd9002;
-      5'b111_01: scale <= 16'd20700;
-      5'b111_10: scale <= 16'd10100;
-      5'b000_00, 5'b000_11: scale <= 16'd16423;
-      5'b001_00, 5'b001_11: scale <= 16'd18921;
-      5'b010_00, 5'b010_11: scale <= 16'd23198;
-      5'b011_00, 5'b011_11: scale <= 16'd26727;
-      5'b100_00, 5'b100_11: scale <= 16'd32768;
-      5'b101_00, 5'b101_11: scale <= 16'd36766;
-      5'b110_00, 5'b110_11: scale <= 16'd41252;
-      default: scale <= 16'd46286;
+      5'b000_01: gain <= 12'd918;
+      5'b000_10: gain <= 12'd896;
+      5'b001_01: gain <= 12'd1058;
+      5'b001_10: gain <= 12'd1032;
+      5'b010_01: gain <= 12'd1297;
+      5'b010_10: gain <= 12'd1266;
+      5'b011_01: gain <= 12'd1494;
+      5'b011_10: gain <= 12'd1458;
+      5'b100_01: gain <= 12'd1832;
+      5'b100_10: gain <= 12'd1788;
+      5'b101_01: gain <= 12'd2055;
+      5'b101_10: gain <= 12'd2006;
+      5'b110_01: gain <= 12'd2306;
+      5'b110_10: gain <= 12'd2251;
+      5'b111_01: gain <= 12'd2587;
+      5'b111_10: gain <= 12'd2525;
+      5'b000_00, 5'b000_11: gain <= 12'd1026;
+      5'b001_00, 5'b001_11: gain <= 12'd1183;
+      5'b010_00, 5'b010_11: gain <= 12'd1450;
+      5'b011_00, 5'b011_11: gain <= 12'd1670;
+      5'b100_00, 5'b100_11: gain <= 12'd2048;
+      5'b101_00, 5'b101_11: gain <= 12'd2298;
+      5'b110_00, 5'b110_11: gain <= 12'd2578;
+      default: gain <= 12'd2893;
     endcase
   end
 
@@ -126,7 +128,7 @@ module csi_canc (
   logic signed [15:0] fresh [8];
   logic [14:0]        spread;
   logic [3:0]         fresh_shift;
-  logic signed [7:0]  fresh_mantissa [8];
+  logic signed [5:0]  fresh_mantissa [8];
 
   always_comb begin
     spread = '0;
@@ -135,32 +137,32 @@ module csi_canc (
       spread = spread | (fresh[k][15] ? ~fresh[k][14:0] : fresh[k][14:0]);
     end
     fresh_shift = 4'd0;
-    for (int b = 7; b < 15; b++) begin
+    for (int b = 5; b < 15; b++) begin
       if (spread[b]) begin
-        fresh_shift = 4'(b - 6);
+        fresh_shift = 4'(b - 4);
       end
     end
   end
 
   // The value is shifted with one fraction bit kept, so the rounding add
-  // is only ten bits wide.
+  // is only eight bits wide.
   logic signed [16:0] fresh_doubled [8];
   logic signed [16:0] fresh_shifted [8];
-  logic signed [9:0]  fresh_rounded [8];
+  logic signed [7:0]  fresh_rounded [8];
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       fresh_doubled[k] = {fresh[k], 1'b0};
       fresh_shifted[k] = fresh_doubled[k] >>> fresh_shift;
-      fresh_rounded[k] = (fresh_shifted[k][9:0] + 10'sd1) >>> 1;
-      fresh_mantissa[k] = (fresh_rounded[k] == 10'sd128) ? 8'sd127 : fresh_rounded[k][7:0];
+      fresh_rounded[k] = (fresh_shifted[k][7:0] + 8'sd1) >>> 1;
+      fresh_mantissa[k] = (fresh_rounded[k] == 8'sd32) ? 6'sd31 : fresh_rounded[k][5:0];
     end
   end
 
-  // per-half estimates
+  // per-half estimates and mantissas
   logic signed [15:0] est0 [2][8];
   logic signed [15:0] est1 [2][8];
-  logic signed [7:0]  mantissa [2][8];
+  logic signed [5:0]  mantissa [2][8];
 
   always_ff @(posedge clk) begin
     if (data_valid) begin
@@ -173,190 +175,207 @@ module csi_canc (
   end
 
   // threshold chain, one step per cycle for each half
-  logic       chain_valid [1:5];
-  logic       chain_odd [1:5];
-  logic [3:0] chain_shift [1:5];
+  logic       chain_valid [1:4];
+  logic       chain_odd [1:4];
+  logic [3:0] chain_shift [1:3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 1; s <= 5; s++) begin
+      for (int s = 1; s <= 4; s++) begin
         chain_valid[s] <= 1'b0;
       end
     end else begin
       chain_valid[1] <= data_valid;
-      for (int s = 2; s <= 5; s++) begin
+      for (int s = 2; s <= 4; s++) begin
         chain_valid[s] <= chain_valid[s-1];
       end
     end
     chain_odd[1] <= data_odd;
-    chain_shift[1] <= fresh_shift;
-    for (int s = 2; s <= 5; s++) begin
+    for (int s = 2; s <= 4; s++) begin
       chain_odd[s] <= chain_odd[s-1];
-      chain_shift[s] <= chain_shift[s-1];
     end
+    chain_shift[1] <= 4'd10 + 4'(mode) - fresh_shift;
+    chain_shift[2] <= chain_shift[1];
+    chain_shift[3] <= chain_shift[2];
   end
 
   // power of the mantissas
-  logic [17:0] square_rows [4][2];
-  logic [17:0] square_in [8];
-  logic [17:0] square_out [2];
-  logic [17:0] square_sum [2];
-  logic [17:0] power;
-
-  for (genvar a = 0; a < 4; a++) begin : square
-    logic signed [7:0] operand [2];
-    logic [17:0]       rows [2];
-
-    assign operand[0] = mantissa[chain_odd[1]][2*a];
-    assign operand[1] = mantissa[chain_odd[1]][2*a+1];
-
-    csi_canc_dot #(.PAIRS(2), .X_BITS(8), .M_BITS(8), .WIDTH(18)) dot (
-      .x(operand),
-      .m(operand),
-      .negate(2'b00),
-      .rows
-    );
-
-    always_ff @(posedge clk) begin
-      square_rows[a] <= rows;
-    end
-  end
+  logic signed [5:0] square_operand [8];
+  logic [13:0]       square_out [6];
+  logic [13:0]       square_rows [6];
+  logic [13:0]       square_sum [2];
+  logic [13:0]       power;
 
   always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      square_in[2*a] = square_rows[a][0];
-      square_in[2*a+1] = square_rows[a][1];
+    for (int k = 0; k < 8; k++) begin
+      square_operand[k] = mantissa[chain_odd[1]][k];
     end
   end
 
-  csi_canc_tree #(.ROWS(8), .WIDTH(18)) square_tree (
-    .in(square_in),
-    .out(square_out)
+  csi_canc_dot #(.PAIRS(8), .X_BITS(6), .M_BITS(6), .WIDTH(14), .OUTPUTS(6)) square_dot (
+    .x(square_operand),
+    .m(square_operand),
+    .negate(8'h00),
+    .bias(14'd0),
+    .rows(square_out)
+  );
+
+  csi_canc_tree #(.ROWS(6), .WIDTH(14)) square_tree (
+    .in(square_rows),
+    .out(square_sum)
   );
 
   always_ff @(posedge clk) begin
-    square_sum <= square_out;
+    square_rows <= square_out;
     power <= square_sum[0] + square_sum[1];
   end
 
-  // threshold = rnd(power * scale, 17)
-  logic signed [17:0] scale_digits [1];
-  logic signed [18:0] power_operand [1];
-  logic [33:0]        threshold_out [3];
-  logic [33:0]        threshold_rows [3];
-  logic [33:0]        threshold_total;
+  // threshold = usat(rnd(power * gain, 17 + mode - s), 16)
+  logic signed [13:0] gain_digits [1];
+  logic signed [14:0] power_operand [1];
+  logic [25:0]        threshold_bias;
+  logic [25:0]        threshold_out [2];
+  logic [25:0]        threshold_rows [2];
+  logic [25:0]        threshold_total;
+  logic [18:0]        threshold_shifted;
+  logic [3:0]         threshold_shift;
   logic [15:0]        threshold [2];
-  logic [3:0]         slice_shift [2];
 
-  assign scale_digits[0] = {2'b00, scale};
+  assign gain_digits[0] = {2'b00, gain};
   assign power_operand[0] = {1'b0, power};
+  assign threshold_bias = 26'(26'd1 << (5'(chain_shift[3]) + 5'd6));
 
-  csi_canc_dot #(.PAIRS(1), .X_BITS(18), .M_BITS(19), .WIDTH(34), .BIAS(34'h10000), .OUTPUTS(3)) threshold_dot (
-    .x(scale_digits),
+  csi_canc_dot #(.PAIRS(1), .X_BITS(14), .M_BITS(15), .WIDTH(26)) threshold_dot (
+    .x(gain_digits),
     .m(power_operand),
     .negate(1'b0),
+    .bias(threshold_bias),
     .rows(threshold_out)
   );
 
   always_ff @(posedge clk) begin
     threshold_rows <= threshold_out;
+    threshold_shift <= chain_shift[3];
   end
 
-  assign threshold_total = threshold_rows[0] + threshold_rows[1] + threshold_rows[2];
+  assign threshold_total = threshold_rows[0] + threshold_rows[1];
+  assign threshold_shifted = threshold_total[25:7] >> threshold_shift;
 
   always_ff @(posedge clk) begin
-    if (chain_valid[5]) begin
-      threshold[chain_odd[5]] <= threshold_total[32:17];
-      slice_shift[chain_odd[5]] <= chain_shift[5];
+    if (chain_valid[4]) begin
+      threshold[chain_odd[4]] <= (|threshold_shifted[18:16]) ? 16'hffff : threshold_shifted[15:0];
     end
   end
 
-  // reconstruction base hc = rnd(est0 * scale, 14), four products per cycle
-  // Both halves of an RB go through the multipliers in four cycles, in the
-  // order first-low, first-high, second-low, second-high antenna pair. The
-  // results wait in work registers and move to the base registers together,
-  // because the last sample RE of the previous RB may still be reading them.
-  logic [6:1] base_step;
-  logic       base_first_odd;
+  // reconstruction base hc = rnd(est0 * gain, 10 + mode)
+  // Four products per cycle, in the order second half low antennas, first
+  // half low, first half high, second half high. A half's base registers must
+  // change in one cycle, so its low products wait in their own register. The
+  // second half is read in the cycle in which the next RB's first half lands,
+  // which is safe because the first sample RE of every RB lies in a half of
+  // the same parity.
+  logic [5:1] base_step;
+  logic [5:1] base_parity;
   logic       base_odd;
   logic       base_high;
-  logic       product_odd;
-  logic       product_high;
-  logic       product_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       base_step <= '0;
     end else begin
-      base_step <= {base_step[5:1], data_valid & data_first};
+      base_step <= {base_step[4:1], data_valid & data_first};
     end
-    if (data_valid & data_first) begin
-      base_first_odd <= data_odd;
+    base_parity <= {base_parity[4:1], data_odd};
+  end
+
+  always_comb begin
+    if (base_step[2]) begin
+      base_odd = ~base_parity[2];
+    end else if (base_step[3]) begin
+      base_odd = base_parity[3];
+    end else if (base_step[4]) begin
+      base_odd = base_parity[4];
+    end else begin
+      base_odd = ~base_parity[5];
     end
   end
 
-  assign base_odd = base_first_odd ^ (base_step[3] | base_step[4]);
-  assign base_high = base_step[2] | base_step[4];
+  assign base_high = base_step[4] | base_step[5];
 
   logic signed [15:0] base_estimate [4][1];
-  logic signed [16:0] base_scale [1];
-  logic [31:0]        base_rows [4][2];
-  logic signed [17:0] work [2][8];
+  logic [27:0]        base_bias;
+  logic [27:0]        base_rows [4][2];
+  logic [3:0]         product_step;
+  logic               product_odd;
+  logic signed [17:0] product [4];
+  logic signed [17:0] low_second [4];
+  logic signed [17:0] low_first [4];
   logic signed [17:0] base [2][8];
 
-  assign base_scale[0] = {1'b0, scale};
+  assign base_bias = 28'(28'd1 << (4'd9 + 4'(mode)));
 
   for (genvar k = 0; k < 4; k++) begin : base_product
-    logic [31:0] rows [2];
+    logic [27:0] rows [2];
+    logic [27:0] total;
 
     assign base_estimate[k][0] = est0[base_odd][base_high ? k + 4 : k];
 
-    csi_canc_dot #(.PAIRS(1), .X_BITS(16), .M_BITS(17), .WIDTH(32), .BIAS(32'h2000)) dot (
-      .x(base_estimate[k]),
-      .m(base_scale),
+    csi_canc_dot #(.PAIRS(1), .X_BITS(14), .M_BITS(16), .WIDTH(28)) dot (
+      .x(gain_digits),
+      .m(base_estimate[k]),
       .negate(1'b0),
+      .bias(base_bias),
       .rows
     );
 
     always_ff @(posedge clk) begin
       base_rows[k] <= rows;
     end
+
+    assign total = base_rows[k][0] + base_rows[k][1];
+
+    always_comb begin
+      case (mode)
+        2'd1: product[k] = {total[27], total[27:11]};
+        2'd2: product[k] = {{2{total[27]}}, total[27:12]};
+        default: product[k] = total[27:10];
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
+      product_step <= '0;
     end else begin
-      product_valid <= |base_step[4:1];
+      product_step <= base_step[5:2];
     end
     product_odd <= base_odd;
-    product_high <= base_high;
-  end
-
-  logic [31:0] product_total [4];
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      product_total[k] = base_rows[k][0] + base_rows[k][1];
-    end
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      for (int k = 0; k < 4; k++) begin
-        work[product_odd][product_high ? k + 4 : k] <= product_total[k][31:14];
-      end
+    if (product_step[0]) begin
+      low_second <= product;
     end
-    if (base_step[6]) begin
-      base <= work;
+    if (product_step[1]) begin
+      low_first <= product;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (product_step[2]) begin
+        base[product_odd][k] <= low_first[k];
+        base[product_odd][k+4] <= product[k];
+      end
+      if (product_step[3]) begin
+        base[product_odd][k] <= low_second[k];
+        base[product_odd][k+4] <= product[k];
+      end
     end
   end
 
   // sample pipeline
-  logic        valid [1:12];
-  logic [6:0]  rb [1:12];
-  logic [1:0]  j [1:12];
-  logic        odd [1:11];
+  logic        valid [1:11];
+  logic [7:0]  addr [1:11];
+  logic        bank [1:11];
+  logic        odd [1:10];
   logic        crs [1:5];
   logic        crs_port [1:5];
   logic [1:0]  sgn [1:5];
@@ -364,30 +383,30 @@ module csi_canc (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 1; s <= 12; s++) begin
+      for (int s = 1; s <= 11; s++) begin
         valid[s] <= 1'b0;
       end
     end else begin
       valid[1] <= x_valid & x_sample;
-      for (int s = 2; s <= 12; s++) begin
+      for (int s = 2; s <= 11; s++) begin
         valid[s] <= valid[s-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    rb[1] <= x_rb;
-    j[1] <= x_j;
+    addr[1] <= {x_rb[6:1], x_j};
+    bank[1] <= x_rb[0];
     odd[1] <= x_half[0];
     crs[1] <= x_crs[0] | (x_crs[1] & cfg_two_ports);
     crs_port[1] <= ~x_crs[0];
     sgn[1] <= x_sgn;
     raw[1] <= x_data;
-    for (int s = 2; s <= 12; s++) begin
-      rb[s] <= rb[s-1];
-      j[s] <= j[s-1];
-    end
     for (int s = 2; s <= 11; s++) begin
+      addr[s] <= addr[s-1];
+      bank[s] <= bank[s-1];
+    end
+    for (int s = 2; s <= 10; s++) begin
       odd[s] <= odd[s-1];
     end
     for (int s = 2; s <= 5; s++) begin
@@ -399,64 +418,55 @@ module csi_canc (
     raw[6] <= raw[5];
   end
 
-  // stage 5: estimate for the CRS removal
-  // A data RE takes a zero estimate, which leaves y unchanged below.
-  logic signed [15:0] crs_i [4];
-  logic signed [15:0] crs_q [4];
-  logic [1:0]         crs_sgn;
-  logic               data [6:11];
+  // stage 4: RE rounded to 8 bits for the MRC
+  logic signed [7:0] y8 [8];
 
   always_ff @(posedge clk) begin
-    for (int a = 0; a < 4; a++) begin
+    for (int k = 0; k < 8; k++) begin
+      logic signed [12:0] rounded;
+      rounded = (13'(signed'(raw[4][12*k +: 12])) + 13'sd8) >>> 4;
+      y8[k] <= (rounded == 13'sd128) ? 8'sd127 : rounded[7:0];
+    end
+  end
+
+  // stage 5: estimate for the CRS removal
+  // A data RE takes a zero estimate, which leaves y unchanged below.
+  logic signed [15:0] crs_estimate [8];
+  logic [1:0]         crs_sgn;
+  logic               data [6:10];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
       if (!crs[5]) begin
-        crs_i[a] <= '0;
-        crs_q[a] <= '0;
+        crs_estimate[k] <= '0;
       end else if (crs_port[5]) begin
-        crs_i[a] <= est1[odd[5]][2*a];
-        crs_q[a] <= est1[odd[5]][2*a+1];
+        crs_estimate[k] <= est1[odd[5]][k];
       end else begin
-        crs_i[a] <= est0[odd[5]][2*a];
-        crs_q[a] <= est0[odd[5]][2*a+1];
+        crs_estimate[k] <= est0[odd[5]][k];
       end
     end
     crs_sgn <= sgn[5];
-    data[6] <= ~crs[5];
-    for (int s = 7; s <= 11; s++) begin
-      data[s] <= data[s-1];
-    end
   end
 
   // stage 6: CRS removal
   // y - rnd(V, 3) is (8y + 3 - V) >> 3 with V = sI eI - sQ eQ for I and
   // sQ eI + sI eQ for Q. The negations become inverted rows, and their +1
-  // goes into the three empty low bits of 8y. The result is saturated to the
-  // residual width at once because nothing else is subtracted on CRS REs.
-  logic signed [13:0] y_left_i [7:12][4];
-  logic signed [13:0] y_left_q [7:12][4];
+  // goes into the three empty low bits of 8y.
+  logic signed [13:0] y_left [7:10][8];
 
-  function automatic logic [18:0] estimate_row(input logic signed [15:0] value, input logic invert);
-    estimate_row = invert ? ~19'(value) : 19'(value);
-  endfunction
-
-  function automatic logic signed [13:0] narrow_crs(input logic [18:0] sum);
-    logic signed [15:0] removed;
-    removed = 16'(sum >> 3);
-    if (removed > 16'sd8191) begin
-      narrow_crs = 14'sd8191;
-    end else if (removed < -16'sd8192) begin
-      narrow_crs = -14'sd8192;
-    end else begin
-      narrow_crs = 14'(removed);
-    end
+  function automatic logic [17:0] estimate_row(input logic signed [15:0] value, input logic invert);
+    estimate_row = invert ? ~18'(value) : 18'(value);
   endfunction
 
   for (genvar a = 0; a < 4; a++) begin : crs_antenna
     logic signed [11:0] y_i;
     logic signed [11:0] y_q;
-    logic [18:0]        rows_i [3];
-    logic [18:0]        rows_q [3];
-    logic [18:0]        sum_i [2];
-    logic [18:0]        sum_q [2];
+    logic [17:0]        rows_i [3];
+    logic [17:0]        rows_q [3];
+    logic [17:0]        sum_i [2];
+    logic [17:0]        sum_q [2];
+    logic [17:0]        total_i;
+    logic [17:0]        total_q;
     logic [2:0]         low_i;
     logic [2:0]         low_q;
 
@@ -465,239 +475,203 @@ module csi_canc (
 
     // I: -V = -sI eI + sQ eQ
     assign low_i = 3'd3 + {2'b00, ~crs_sgn[0]} + {2'b00, crs_sgn[1]};
-    assign rows_i[0] = {16'(y_i), low_i};
-    assign rows_i[1] = estimate_row(crs_i[a], ~crs_sgn[0]);
-    assign rows_i[2] = estimate_row(crs_q[a], crs_sgn[1]);
+    assign rows_i[0] = {15'(y_i), low_i};
+    assign rows_i[1] = estimate_row(crs_estimate[2*a], ~crs_sgn[0]);
+    assign rows_i[2] = estimate_row(crs_estimate[2*a+1], crs_sgn[1]);
 
     // Q: -V = -sQ eI - sI eQ
     assign low_q = 3'd3 + {2'b00, ~crs_sgn[1]} + {2'b00, ~crs_sgn[0]};
-    assign rows_q[0] = {16'(y_q), low_q};
-    assign rows_q[1] = estimate_row(crs_i[a], ~crs_sgn[1]);
-    assign rows_q[2] = estimate_row(crs_q[a], ~crs_sgn[0]);
+    assign rows_q[0] = {15'(y_q), low_q};
+    assign rows_q[1] = estimate_row(crs_estimate[2*a], ~crs_sgn[1]);
+    assign rows_q[2] = estimate_row(crs_estimate[2*a+1], ~crs_sgn[0]);
 
-    csi_canc_tree #(.ROWS(3), .WIDTH(19)) adder_i (
+    csi_canc_tree #(.ROWS(3), .WIDTH(18)) adder_i (
       .in(rows_i),
       .out(sum_i)
     );
 
-    csi_canc_tree #(.ROWS(3), .WIDTH(19)) adder_q (
+    csi_canc_tree #(.ROWS(3), .WIDTH(18)) adder_q (
       .in(rows_q),
       .out(sum_q)
     );
 
+    assign total_i = sum_i[0] + sum_i[1];
+    assign total_q = sum_q[0] + sum_q[1];
+
+    // The sum fits 18 bits, so bits 17 and 16 decide the clamp.
     always_ff @(posedge clk) begin
-      y_left_i[7][a] <= narrow_crs(sum_i[0] + sum_i[1]);
-      y_left_q[7][a] <= narrow_crs(sum_q[0] + sum_q[1]);
+      y_left[7][2*a] <= (total_i[17:16] == {2{total_i[17]}}) ? total_i[16:3] : {total_i[17], {13{~total_i[17]}}};
+      y_left[7][2*a+1] <= (total_q[17:16] == {2{total_q[17]}}) ? total_q[16:3] : {total_q[17], {13{~total_q[17]}}};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 8; s <= 12; s++) begin
-      y_left_i[s] <= y_left_i[s-1];
-      y_left_q[s] <= y_left_q[s-1];
+    data[6] <= ~crs[5];
+    for (int s = 7; s <= 10; s++) begin
+      data[s] <= data[s-1];
+    end
+    for (int s = 8; s <= 10; s++) begin
+      y_left[s] <= y_left[s-1];
     end
   end
 
-  // stages 5 to 7: MRC with the mantissas
-  logic [22:0] mrc_rows [2][4][2];
-  logic [22:0] mrc_in [2][8];
-  logic [22:0] mrc_out [2][2];
-  logic [22:0] mrc_sum [2][2];
-  logic signed [22:0] z_i [8:10];
-  logic signed [22:0] z_q [8:10];
+  // stages 5 and 6: MRC with the mantissas
+  logic signed [5:0]  weight [8];
+  logic signed [7:0]  straight [8];
+  logic signed [7:0]  crossed [8];
+  logic [16:0]        mrc_out [2][6];
+  logic [16:0]        mrc_rows [2][6];
+  logic [16:0]        mrc_sum [2][2];
+  logic signed [16:0] z [2][7:9];
 
-  for (genvar a = 0; a < 4; a++) begin : antenna
-    logic signed [7:0]  weight [2];
-    logic signed [11:0] straight [2];
-    logic signed [11:0] crossed [2];
-    logic [22:0]        rows_i [2];
-    logic [22:0]        rows_q [2];
-
-    assign weight[0] = mantissa[odd[5]][2*a];
-    assign weight[1] = mantissa[odd[5]][2*a+1];
-    assign straight[0] = raw[5][24*a +: 12];
-    assign straight[1] = raw[5][24*a+12 +: 12];
-    assign crossed[0] = straight[1];
-    assign crossed[1] = straight[0];
-
-    csi_canc_dot #(.PAIRS(2), .X_BITS(8), .M_BITS(12), .WIDTH(23)) dot_i (
-      .x(weight),
-      .m(straight),
-      .negate(2'b00),
-      .rows(rows_i)
-    );
-
-    csi_canc_dot #(.PAIRS(2), .X_BITS(8), .M_BITS(12), .WIDTH(23)) dot_q (
-      .x(weight),
-      .m(crossed),
-      .negate(2'b10),
-      .rows(rows_q)
-    );
-
-    always_ff @(posedge clk) begin
-      mrc_rows[0][a] <= rows_i;
-      mrc_rows[1][a] <= rows_q;
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      weight[2*a] = mantissa[odd[5]][2*a];
+      weight[2*a+1] = mantissa[odd[5]][2*a+1];
+      straight[2*a] = y8[2*a];
+      straight[2*a+1] = y8[2*a+1];
+      crossed[2*a] = y8[2*a+1];
+      crossed[2*a+1] = y8[2*a];
     end
   end
+
+  csi_canc_dot #(.PAIRS(8), .X_BITS(6), .M_BITS(8), .WIDTH(17), .OUTPUTS(6)) mrc_i (
+    .x(weight),
+    .m(straight),
+    .negate(8'h00),
+    .bias(17'd0),
+    .rows(mrc_out[0])
+  );
+
+  csi_canc_dot #(.PAIRS(8), .X_BITS(6), .M_BITS(8), .WIDTH(17), .OUTPUTS(6)) mrc_q (
+    .x(weight),
+    .m(crossed),
+    .negate(8'haa),
+    .bias(17'd0),
+    .rows(mrc_out[1])
+  );
 
   for (genvar c = 0; c < 2; c++) begin : component
-    always_comb begin
-      for (int a = 0; a < 4; a++) begin
-        mrc_in[c][2*a] = mrc_rows[c][a][0];
-        mrc_in[c][2*a+1] = mrc_rows[c][a][1];
-      end
-    end
-
-    csi_canc_tree #(.ROWS(8), .WIDTH(23)) adder (
-      .in(mrc_in[c]),
-      .out(mrc_out[c])
+    csi_canc_tree #(.ROWS(6), .WIDTH(17)) adder (
+      .in(mrc_rows[c]),
+      .out(mrc_sum[c])
     );
+
+    always_ff @(posedge clk) begin
+      mrc_rows[c] <= mrc_out[c];
+      z[c][7] <= mrc_sum[c][0] + mrc_sum[c][1];
+      z[c][8] <= z[c][7];
+      z[c][9] <= z[c][8];
+    end
   end
 
-  always_ff @(posedge clk) begin
-    mrc_sum <= mrc_out;
-    z_i[8] <= mrc_sum[0][0] + mrc_sum[0][1];
-    z_q[8] <= mrc_sum[1][0] + mrc_sum[1][1];
-    z_i[9] <= z_i[8];
-    z_q[9] <= z_q[8];
-    z_i[10] <= z_i[9];
-    z_q[10] <= z_q[9];
-  end
-
-  // stage 10: slicing
+  // stage 9: slicing
   function automatic logic [1:0] slice(
-    input logic signed [22:0] z,
-    input logic [3:0]         shift,
+    input logic signed [16:0] value,
     input logic [15:0]        unit,
-    input logic [1:0]         mode
+    input logic [1:0]         modulation
   );
-    logic [21:0] magnitude;
+    logic [15:0] magnitude;
     logic        above1;
     logic        above2;
     logic        above3;
-    magnitude = (z[22] ? ~z[21:0] : z[21:0]) >> shift;
-    above1 = magnitude >= 22'(unit);
-    above2 = magnitude >= 22'({unit, 1'b0});
-    above3 = magnitude >= 22'(unit) + 22'({unit, 1'b0});
-    case (mode)
+    magnitude = value[16] ? ~value[15:0] : value[15:0];
+    above1 = magnitude >= unit;
+    above2 = {1'b0, magnitude} >= {unit, 1'b0};
+    above3 = {2'b00, magnitude} >= 18'(unit) + 18'({unit, 1'b0});
+    case (modulation)
       2'd1: slice = {1'b0, above1};
       2'd2: slice = 2'(above1) + 2'(above2) + 2'(above3);
       default: slice = 2'd0;
     endcase
   endfunction
 
-  logic [1:0] index_i;
-  logic [1:0] index_q;
-  logic       negative_i;
-  logic       negative_q;
+  logic [1:0] index [2];
+  logic       negative [2];
 
   always_ff @(posedge clk) begin
-    index_i <= slice(z_i[10], slice_shift[odd[10]], threshold[odd[10]], cfg_mod);
-    index_q <= slice(z_q[10], slice_shift[odd[10]], threshold[odd[10]], cfg_mod);
-    negative_i <= z_i[10][22];
-    negative_q <= z_q[10][22];
+    for (int c = 0; c < 2; c++) begin
+      index[c] <= slice(z[c][9], threshold[odd[9]], mode);
+      negative[c] <= z[c][9][16];
+    end
   end
 
-  // stage 11: reconstruction rows
-  // A term l h with the odd level l = 1 + 2 i0 + 4 i1 is the rows h, 2h and
-  // 4h. A negative term takes the inverted rows and 3 in the constant row.
-  // The constant also holds the 8 that rounds V to 1/16.
-  function automatic logic [21:0] level_row(
+  // stage 10: reconstruction and residual rows
+  // A term l h with the odd level l = 2i + 1 is the two rows h and (2i) h,
+  // with 7h taken as 8h - h. Negative rows are inverted and their +1 joins
+  // the 7 of the rounding in the four empty low bits of 16y'.
+  function automatic logic [19:0] level_row(
     input logic signed [17:0] value,
     input logic               enable,
     input logic [1:0]         shift,
-    input logic               negative
+    input logic               negate
   );
-    logic [21:0] row;
-    row = enable ? 22'(value) << shift : 22'd0;
-    level_row = negative ? ~row : row;
+    logic [19:0] row;
+    row = enable ? 20'(value) << shift : 20'd0;
+    level_row = negate ? ~row : row;
   endfunction
 
-  logic [21:0] recon_in [2][4][7];
-  logic [21:0] recon_out [2][4][2];
-  logic [21:0] recon_rows [2][4][2];
+  logic [19:0] residual_rows [8][2];
 
-  always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      logic signed [17:0] h_i;
-      logic signed [17:0] h_q;
-      logic               minus_i;
-      logic               minus_q;
-      h_i = base[odd[11]][2*a];
-      h_q = base[odd[11]][2*a+1];
-      minus_i = data[11] & negative_i;
-      minus_q = data[11] & negative_q;
+  for (genvar a = 0; a < 4; a++) begin : recon_antenna
+    logic signed [17:0] h_i;
+    logic signed [17:0] h_q;
 
-      // V_I = l_I h_I - l_Q h_Q
-      recon_in[0][a][0] = level_row(h_i, data[11], 2'd0, minus_i);
-      recon_in[0][a][1] = level_row(h_i, data[11] & index_i[0], 2'd1, minus_i);
-      recon_in[0][a][2] = level_row(h_i, data[11] & index_i[1], 2'd2, minus_i);
-      recon_in[0][a][3] = level_row(h_q, data[11], 2'd0, data[11] & ~negative_q);
-      recon_in[0][a][4] = level_row(h_q, data[11] & index_q[0], 2'd1, data[11] & ~negative_q);
-      recon_in[0][a][5] = level_row(h_q, data[11] & index_q[1], 2'd2, data[11] & ~negative_q);
-      recon_in[0][a][6] = 22'd8 + (minus_i ? 22'd3 : 22'd0) + (data[11] & ~negative_q ? 22'd3 : 22'd0);
+    assign h_i = base[odd[10]][2*a];
+    assign h_q = base[odd[10]][2*a+1];
 
-      // V_Q = l_Q h_I + l_I h_Q
-      recon_in[1][a][0] = level_row(h_i, data[11], 2'd0, minus_q);
-      recon_in[1][a][1] = level_row(h_i, data[11] & index_q[0], 2'd1, minus_q);
-      recon_in[1][a][2] = level_row(h_i, data[11] & index_q[1], 2'd2, minus_q);
-      recon_in[1][a][3] = level_row(h_q, data[11], 2'd0, minus_i);
-      recon_in[1][a][4] = level_row(h_q, data[11] & index_i[0], 2'd1, minus_i);
-      recon_in[1][a][5] = level_row(h_q, data[11] & index_i[1], 2'd2, minus_i);
-      recon_in[1][a][6] = 22'd8 + (minus_q ? 22'd3 : 22'd0) + (minus_i ? 22'd3 : 22'd0);
-    end
-  end
+    for (genvar c = 0; c < 2; c++) begin : recon_part
+      // -V_I = -l_I h_I + l_Q h_Q, -V_Q = -l_Q h_I - l_I h_Q
+      logic [1:0]         index_h_i;
+      logic [1:0]         index_h_q;
+      logic               minus_h_i;
+      logic               minus_h_q;
+      logic               first_i;
+      logic               first_q;
+      logic               second_i;
+      logic               second_q;
+      logic [3:0]         low;
+      logic [19:0]        rows [5];
+      logic [19:0]        sum [2];
 
-  for (genvar c = 0; c < 2; c++) begin : recon_part
-    for (genvar a = 0; a < 4; a++) begin : recon_antenna
-      csi_canc_tree #(.ROWS(7), .WIDTH(22)) adder (
-        .in(recon_in[c][a]),
-        .out(recon_out[c][a])
-      );
-    end
-  end
+      assign index_h_i = (c == 0) ? index[0] : index[1];
+      assign index_h_q = (c == 0) ? index[1] : index[0];
+      assign minus_h_i = (c == 0) ? ~negative[0] : ~negative[1];
+      assign minus_h_q = (c == 0) ? negative[1] : ~negative[0];
 
-  always_ff @(posedge clk) begin
-    recon_rows <= recon_out;
-  end
+      assign first_i = data[10] & (minus_h_i ^ (index_h_i == 2'd3));
+      assign first_q = data[10] & (minus_h_q ^ (index_h_q == 2'd3));
+      assign second_i = data[10] & minus_h_i & (index_h_i != 2'd0);
+      assign second_q = data[10] & minus_h_q & (index_h_q != 2'd0);
+      assign low = 4'd7 + 4'(first_i) + 4'(first_q) + 4'(second_i) + 4'(second_q);
 
-  // stage 12: residual and SRAM write
-  // y - (V >> 4) is (16 y + 15 - V) >> 4, and -V is the two rows inverted
-  // plus 2. Every term fits 22 bits, so the sum may wrap in between.
-  function automatic logic [15:0] residual(input logic [21:0] total);
-    logic signed [17:0] difference;
-    difference = 18'(total >> 4);
-    if (difference > 18'sd8191) begin
-      residual = 16'h1fff;
-    end else if (difference < -18'sd8192) begin
-      residual = 16'he000;
-    end else begin
-      residual = 16'(difference);
-    end
-  endfunction
+      assign rows[0] = {20'(y_left[10][2*a+c]) << 4} | 20'(low);
+      assign rows[1] = level_row(h_i, data[10], 2'd0, first_i);
+      assign rows[2] = level_row(h_i, data[10] & (index_h_i != 2'd0), index_h_i, second_i);
+      assign rows[3] = level_row(h_q, data[10], 2'd0, first_q);
+      assign rows[4] = level_row(h_q, data[10] & (index_h_q != 2'd0), index_h_q, second_q);
 
-  logic [21:0] residual_total [2][4];
-
-  for (genvar c = 0; c < 2; c++) begin : residual_part
-    for (genvar a = 0; a < 4; a++) begin : residual_antenna
-      logic signed [13:0] left;
-      logic [21:0]        rows [4];
-      logic [21:0]        sum [2];
-
-      assign left = (c == 0) ? y_left_i[12][a] : y_left_q[12][a];
-      assign rows[0] = {{4{left[13]}}, left, 4'b0001};
-      assign rows[1] = ~recon_rows[c][a][0];
-      assign rows[2] = ~recon_rows[c][a][1];
-      assign rows[3] = 22'd16;
-
-      csi_canc_tree #(.ROWS(4), .WIDTH(22)) adder (
+      csi_canc_tree #(.ROWS(5), .WIDTH(20)) adder (
         .in(rows),
         .out(sum)
       );
 
-      assign residual_total[c][a] = sum[0] + sum[1];
+      always_ff @(posedge clk) begin
+        residual_rows[2*a+c] <= sum;
+      end
     end
   end
+
+  // stage 11: residual added, clamped and written
+  function automatic logic [15:0] residual(input logic [19:0] first, input logic [19:0] second);
+    logic [19:0] total;
+    total = first + second;
+    if (total[19:17] == {3{total[19]}}) begin
+      residual = {{2{total[17]}}, total[17:4]};
+    end else begin
+      residual = total[19] ? 16'he000 : 16'h1fff;
+    end
+  endfunction
 
   logic         write_even;
   logic         write_odd;
@@ -707,14 +681,13 @@ module csi_canc (
   logic         acc_grant;
   logic [127:0] write_data;
 
-  assign write_even = valid[12] & ~rb[12][0];
-  assign write_odd = valid[12] & rb[12][0];
-  assign acc_grant = acc_request & ~(valid[12] & (rb[12][0] == acc_bank));
+  assign write_even = valid[11] & ~bank[11];
+  assign write_odd = valid[11] & bank[11];
+  assign acc_grant = acc_request & ~(valid[11] & (bank[11] == acc_bank));
 
   always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      write_data[32*a +: 16] = residual(residual_total[0][a]);
-      write_data[32*a+16 +: 16] = residual(residual_total[1][a]);
+    for (int k = 0; k < 8; k++) begin
+      write_data[16*k +: 16] = residual(residual_rows[k][0], residual_rows[k][1]);
     end
   end
 
@@ -733,9 +706,9 @@ module csi_canc (
   end
 
   always_ff @(posedge clk) begin
-    s0_addr <= write_even ? {rb[12][6:1], j[12]} : acc_addr;
-    s1_addr <= write_odd ? {rb[12][6:1], j[12]} : acc_addr;
-    if (valid[12]) begin
+    s0_addr <= write_even ? addr[11] : acc_addr;
+    s1_addr <= write_odd ? addr[11] : acc_addr;
+    if (valid[11]) begin
       s0_wdata <= write_data;
     end
   end
@@ -753,7 +726,7 @@ module csi_canc (
       written <= 7'd0;
       canc_busy <= 1'b1;
     end else begin
-      if (valid[12] && j[12] == 2'd3) begin
+      if (valid[11] && addr[11][1:0] == 2'd3) begin
         written <= written + 7'd1;
       end
       if (cov_count == 7'd100) begin

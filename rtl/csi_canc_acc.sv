@@ -162,30 +162,33 @@ module csi_canc_acc (
     op_rb <= word_rb;
   end
 
-  // products in carry-save form, then the two terms
-  logic [28:0] product [4][2];
+  // two products per term, compressed to four rows, then added
+  logic [28:0] term_rows [2][4];
   logic        mul_valid;
   logic        mul_clear;
   logic        mul_last;
   logic [6:0]  mul_rb;
 
-  for (genvar k = 0; k < 4; k++) begin : multiply
-    logic signed [13:0] x [1];
-    logic signed [13:0] m [1];
-    logic [28:0]        rows [2];
+  for (genvar t = 0; t < 2; t++) begin : multiply
+    logic signed [13:0] x [2];
+    logic signed [13:0] m [2];
+    logic [28:0]        rows [4];
 
-    assign x[0] = left[k];
-    assign m[0] = right[k];
+    assign x[0] = left[2*t];
+    assign m[0] = right[2*t];
+    assign x[1] = left[2*t+1];
+    assign m[1] = right[2*t+1];
 
-    csi_canc_dot #(.PAIRS(1), .X_BITS(14), .M_BITS(14), .WIDTH(29)) dot (
+    csi_canc_dot #(.PAIRS(2), .X_BITS(14), .M_BITS(14), .WIDTH(29), .OUTPUTS(4)) dot (
       .x,
       .m,
-      .negate(k == 3 ? ~op_diagonal : 1'b0),
+      .negate({(t == 1) & ~op_diagonal, 1'b0}),
+      .bias(29'd0),
       .rows
     );
 
     always_ff @(posedge clk) begin
-      product[k] <= rows;
+      term_rows[t] <= rows;
     end
   end
 
@@ -195,13 +198,6 @@ module csi_canc_acc (
     mul_rb <= op_rb;
   end
 
-  logic [28:0]        term_in [2][4];
-  logic [28:0]        term_out [2][2];
-  logic [28:0]        pair [2][2];
-  logic               pair_valid;
-  logic               pair_clear;
-  logic               pair_last;
-  logic [6:0]         pair_rb;
   logic signed [28:0] term [2];
   logic               term_valid;
   logic               term_clear;
@@ -209,39 +205,33 @@ module csi_canc_acc (
   logic [6:0]         term_rb;
 
   for (genvar t = 0; t < 2; t++) begin : add
-    assign term_in[t] = '{product[2*t][0], product[2*t][1], product[2*t+1][0], product[2*t+1][1]};
+    logic [28:0] sum [2];
 
     csi_canc_tree #(.ROWS(4), .WIDTH(29)) adder (
-      .in(term_in[t]),
-      .out(term_out[t])
+      .in(term_rows[t]),
+      .out(sum)
     );
 
     always_ff @(posedge clk) begin
-      pair[t] <= term_out[t];
-      term[t] <= pair[t][0] + pair[t][1];
+      term[t] <= sum[0] + sum[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    pair_clear <= mul_clear;
-    pair_last <= mul_last;
-    pair_rb <= mul_rb;
-    term_clear <= pair_clear;
-    term_last <= pair_last;
-    term_rb <= pair_rb;
+    term_clear <= mul_clear;
+    term_last <= mul_last;
+    term_rb <= mul_rb;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
       mul_valid <= 1'b0;
-      pair_valid <= 1'b0;
       term_valid <= 1'b0;
     end else begin
       op_valid <= word_valid;
       mul_valid <= op_valid;
-      pair_valid <= mul_valid;
-      term_valid <= pair_valid;
+      term_valid <= mul_valid;
     end
   end
 
@@ -249,12 +239,10 @@ module csi_canc_acc (
   function automatic logic signed [27:0] add_saturated(input logic signed [27:0] sum, input logic signed [28:0] value);
     logic signed [29:0] total;
     total = 30'(sum) + 30'(value);
-    if (total > 30'sd134217727) begin
-      add_saturated = 28'sh7ffffff;
-    end else if (total < -30'sd134217728) begin
-      add_saturated = 28'sh8000000;
+    if (total[29:27] == {3{total[29]}}) begin
+      add_saturated = total[27:0];
     end else begin
-      add_saturated = 28'(total);
+      add_saturated = {total[29], {27{~total[29]}}};
     end
   endfunction
 
@@ -306,7 +294,7 @@ module csi_canc_acc (
     half_lsb <= (cfg_cov_shift == 4'd0) ? 15'd0 : 15'(15'd1 << (cfg_cov_shift - 4'd1));
   end
 
-  // The rounding add and the shift with saturation take one cycle each.
+  // The rounding add and the shift with clamp take one cycle each.
   logic signed [28:0] biased [2];
   logic               round_valid;
   logic               round_final;
@@ -325,12 +313,10 @@ module csi_canc_acc (
   function automatic logic [15:0] narrow(input logic signed [28:0] value, input logic [3:0] shift);
     logic signed [28:0] shifted;
     shifted = value >>> shift;
-    if (shifted > 29'sd32767) begin
-      narrow = 16'h7fff;
-    end else if (shifted < -29'sd32768) begin
-      narrow = 16'h8000;
+    if (shifted[28:15] == {14{shifted[28]}}) begin
+      narrow = shifted[15:0];
     end else begin
-      narrow = 16'(shifted);
+      narrow = {shifted[28], {15{~shifted[28]}}};
     end
   endfunction
 

@@ -4,12 +4,12 @@ module csi_canc_dot #(
   parameter int       X_BITS = 8,
   parameter int       M_BITS = 12,
   parameter int       WIDTH = 24,
-  parameter bit [WIDTH-1:0] BIAS = '0,
   parameter int       OUTPUTS = 2
 ) (
   input  logic signed [X_BITS-1:0] x [PAIRS],
   input  logic signed [M_BITS-1:0] m [PAIRS],
   input  logic [PAIRS-1:0]         negate,
+  input  logic [WIDTH-1:0]         bias,
   output logic [WIDTH-1:0]         rows [OUTPUTS]
 );
 
@@ -42,13 +42,26 @@ module csi_canc_dot #(
   logic [WIDTH-1:0] tree [LEVELS+1][ROWS];
 
   // Booth rows
-  // The +1 of a negative digit sits in the empty low bits of the next row.
-  // The last digits have no next row, so they are counted into the bias row.
+  // Each row keeps its own width. Its sign bit is inverted, which adds 2^M
+  // to the row, and the constant takes the sum of those back off, so no row
+  // carries a sign extension. The +1 of a negative digit sits in the empty
+  // low bits of the next row, and for the last digits in the constant row.
+  function automatic logic [WIDTH-1:0] correction();
+    logic [WIDTH-1:0] sum;
+    sum = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int k = 0; k < DIGITS; k++) begin
+        sum = sum - (WIDTH'(1) << (M_BITS + 2 * k));
+      end
+    end
+    return sum;
+  endfunction
+
   logic [PAIRS-1:0] last;
   logic [WIDTH-1:0] tail;
 
   always_comb begin
-    tail = BIAS;
+    tail = bias + correction();
     for (int p = 0; p < PAIRS; p++) begin
       tail = tail + (WIDTH'(last[p]) << (2 * DIGITS - 2));
     end
@@ -65,7 +78,8 @@ module csi_canc_dot #(
       logic             low;
       logic             one;
       logic             two;
-      logic [WIDTH-1:0] part;
+      logic [M_BITS:0]  part;
+      logic [M_BITS:0]  flipped;
       logic [WIDTH-1:0] shifted;
 
       assign high = x[p][2*k+1];
@@ -82,11 +96,12 @@ module csi_canc_dot #(
       always_comb begin
         part = '0;
         if (one) begin
-          part = WIDTH'(m[p]);
+          part = {m[p][M_BITS-1], m[p]};
         end else if (two) begin
-          part = WIDTH'(m[p]) << 1;
+          part = {m[p], 1'b0};
         end
-        shifted = (part ^ {WIDTH{neg[k]}}) << (2 * k);
+        flipped = part ^ {(M_BITS + 1){neg[k]}};
+        shifted = WIDTH'({~flipped[M_BITS], flipped[M_BITS-1:0]}) << (2 * k);
       end
 
       if (k == 0) begin : alone

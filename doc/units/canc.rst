@@ -5,18 +5,19 @@ Canceller
 ``csi_canc`` removes the dominant neighbor from each of the 400 sample REs
 and writes what is left to ``ram_smp0`` (even RBs) or ``ram_smp1`` (odd RBs).
 Where a sample RE lies on a neighbor CRS position we subtract the CRS rebuilt
-from the estimate. Everywhere else we combine the four antennas (MRC with the
-port-0 estimate), slice the neighbor's data symbol and subtract the symbol
-passed through the estimated channel. Its accumulator, ``csi_canc_acc``, then
-reads the four residuals of each RB back and writes the RB's 4x4 covariance.
+from the estimate. Everywhere else we combine the four antennas (MRC with
+short copies of the port-0 estimate), slice the neighbor's data symbol and
+subtract the symbol passed through the estimated channel. Its accumulator,
+``csi_canc_acc``, then reads the four residuals of each RB back and writes
+the RB's 4x4 covariance.
 
 Every multiplier in the unit is built from ``csi_canc_dot``, which forms the
 Booth rows of a few products and compresses them with 3:2 counters, and
 ``csi_canc_tree``, which compresses rows that are already there. Both leave
-their result as two or three rows, so a product is compressed in one cycle
-and added up in the next. At the slow corner one level of 3:2 counters costs
-about 100 ps, so a stage holds the Booth selection and at most four levels
-(nine rows down to two).
+their result in carry-save form, so a product is compressed in one cycle and
+added up in the next. A Booth row is only as wide as its product. Its sign
+bit is inverted and one constant row takes the resulting offsets back off,
+so the counters never work on sign extension.
 
 Operation
 =========
@@ -28,67 +29,72 @@ The first sample RE of RB n (``x_j`` = 0) starts two reads of the estimator
 service: its own half RB ``x_half`` in the next cycle and the other half of
 the RB in the cycle after. Each read returns both ports. Two reads per four
 sample REs leave every other cycle free, so the estimator can land the write
-that it deferred at the start of the sample phase. We read on demand rather
-than ahead because no read may reach ``ram_nest`` before the sample phase,
-so RB 0 could not be read ahead anyway and the pipeline must cover the
-on-demand latency in any case.
+that it deferred at the start of the sample phase. We read on demand, because
+no read may reach ``ram_nest`` before the sample phase, so RB 0 could not be
+read ahead anyway.
 
 Half-RB values
 --------------
 
-From the two words of a half RB we derive four sets of values. Cycle 0 is the
-cycle in which the first sample RE of the RB is on ``x_*``. The times are
-those of the first half. The second half follows one cycle later.
+From the two words of a half RB we derive four sets of values: the
+estimates of both ports, 6-bit mantissas, the slicing threshold and the
+reconstruction base. Cycle 0 is the cycle in which the first sample RE of
+the RB is on ``x_*``. The first half is the half of that RE. The second half
+follows one cycle later in every step except the base.
 
-=====  ===============================================================
+=====  ==========================================================
 Cycle  Step
-=====  ===============================================================
-4      estimates on ``n0_rdata``, ``n1_rdata``, block shift and
+=====  ==========================================================
+4      estimates on ``n0_rdata`` and ``n1_rdata``, block shift and
        mantissas formed, estimates and mantissas registered
-5      squares of the mantissas, first base products
-6      squares compressed, base products
-7      power Q added up, base products
-8      Q times S compressed, last base products
-9      threshold t added up and registered
-10     base results moved from the work registers to the base registers
-=====  ===============================================================
+5      squares of the mantissas compressed to six rows
+6      power Q added, base products of the second half (antennas
+       0 and 1) compressed
+7      Q times the gain compressed, base products of the first half
+       (antennas 0 and 1)
+8      threshold added, shifted, clamped and registered, base
+       products of the first half (antennas 2 and 3)
+9      base products of the second half (antennas 2 and 3), first
+       half base registers loaded
+10     second half base registers loaded
+=====  ==========================================================
 
-Each set has one register per half RB (even and odd ``x_half``), and each
-register changes in exactly the cycle in which the first sample RE of the RB
-reaches the stage that uses it: estimates and mantissas in cycle 5, the
-threshold in cycle 10 and the base in cycle 11. The last sample RE of the
-previous RB passed that stage a cycle earlier at the latest, so no second
-set is needed. The second half may change one cycle later, because a sample
-RE of it arrives in cycle 1 at the earliest.
+Each set has one register per half (even and odd ``x_half``), and each
+register changes in the cycle in which the first sample RE of the RB reaches
+the stage that uses it: the estimates and mantissas in cycle 5, the threshold
+in cycle 9 and the base in cycle 10. The last sample RE of the previous RB
+passed that stage a cycle earlier at the latest, so no second set is needed.
 
-The base needs 16 products per RB, and at full rate an RB lasts four cycles,
-so four multipliers take them in the order first half antennas 0 and 1,
-first half antennas 2 and 3, then the same for the second half. They finish
-in different cycles, while the base registers must change together in cycle
-11, so the products wait in work registers that are copied across at once.
-The estimates are read by the multipliers no later than cycle 8, before the
-next RB's words can replace them in cycle 9.
+The base needs 16 products per RB and an RB lasts four cycles at full rate,
+so four multipliers take them in the order shown above. A half's base
+registers must change together, so the products of antennas 0 and 1 wait in
+a register of their own (``low_first``, ``low_second``). The second half is
+read by the multipliers in cycle 9, the cycle in which the next RB's first
+half arrives. This is safe because the sample positions are fixed for the
+report, so the first sample RE of every RB lies in a half of the same parity
+and the next RB never overwrites the second half's estimates before cycle 10.
 
 Sample pipeline
 ---------------
 
-=====  ============================================================
-Cycle  Sample RE
-=====  ============================================================
+=====  ===========================================================
+Stage  Sample RE
+=====  ===========================================================
 1      RE and tags registered
-5      estimate picked for the CRS removal, MRC products compressed
-       per antenna
-6      CRS removal, MRC rows compressed per component
-7      MRC sums z added up
-10     z scaled by the block shift, compared with t, 2t and 3t
-11     reconstruction V as rows of the base, compressed to two
-12     residual 16y' + 15 - V added up and narrowed to 14 bits
-13     ``s0_*`` or ``s1_*`` write flops
-=====  ============================================================
+4      RE rounded to 8 bits per component for the MRC
+5      MRC rows compressed to six per component, estimate for the
+       CRS removal selected
+6      MRC sums z added, CRS removed (y', 14 bits)
+9      z compared with T, 2T and 3T
+10     reconstruction rows and the residual row compressed to two
+11     residual added and clamped to 14 bits
+12     ``s0_*`` or ``s1_*`` write flops
+=====  ===========================================================
 
-The RE waits in cycles 2 to 4 for the estimates and z waits in cycles 8 and 9
-for the threshold. With the regenerator's three cycles, a sample RE is
-written 16 cycles after its ``re_*`` port register, which is the limit.
+The RE waits in stages 2 to 4 for the estimates, and z waits in stages 7 and
+8 for the threshold. A sample RE is written 12 cycles after it is on
+``x_*``, which with the regenerator's three cycles is 15 cycles after its
+``re_*`` port register, one below the limit.
 
 Residual write
 --------------
@@ -118,18 +124,18 @@ Step  Sums                Terms
 7     Re R32, Im R32
 ====  ==================  =====================================
 
-The four 14x14 products of a step are compressed to two rows each, the two
-products of a term are added in the next cycle, and the term goes into the
-saturating 28-bit add, which is the only loop. The subtraction of the
-imaginary term is made by negating the Booth digits of its second product.
+The two 14x14 products of a term are compressed together to four rows, the
+rows are added in the next cycle, and the term goes into the saturating
+28-bit add, which is the only loop. The subtraction of the imaginary term is
+made by negating the Booth digits of its second product.
 
 The sums live in a ring of eight 56-bit pairs that turns by one place per
 step, so the pair of the current step is always at the head and no
 multiplexer selects it. The adder takes 0 instead of the head on sample 0.
 After sample 3 each pair is rounded (the bias added in one cycle, the shift
-and saturation in the next) and shifted into the write register, and
-the 256-bit word goes to all four covariance SRAMs at once in the order of
-the specification, pair k in ``cw_wdata[32k+31:32k]``. ``cov_count`` counts up
+and clamp in the next) and shifted into the write register, and the 256-bit
+word goes to all four covariance SRAMs at once in the order of the
+specification, pair k in ``cw_wdata[32k+31:32k]``. ``cov_count`` counts up
 in the cycle after ``cw_we``.
 
 An RB takes 32 cycles when reads are not held up. The accumulator uses the
@@ -141,34 +147,34 @@ canceller writing back to back, an RB took at most 34 cycles.
 Arithmetic
 ==========
 
-Scale of the estimate
----------------------
+Gain
+----
 
 A neighbor channel h (ADC LSB per unit-power data symbol) with CRS amplitude
 p relative to the data gives an estimate e = 4 sqrt(2) p h, the sum of four
-despread CRS REs. We never form h. The slicing threshold and the
-reconstruction both use one constant per configuration,
+despread CRS REs. We never form h. The reconstruction base and the slicing
+threshold both use one 12-bit gain per configuration,
 
-   S = round(2^16 / (sqrt(2) p sqrt(K))),
+   G = round(2^(B+2) / (sqrt(2) p sqrt(K))),
 
-with K = 2, 10 and 42 for QPSK, 16QAM and 64QAM and
-p = 10^(-PA/20) for the PA values of the CELL register. S is in ``scale``
-(a register, since PA and MOD are static during a report).
+with K = 2, 10 and 42 and B = 10, 11 and 12 for QPSK, 16QAM and 64QAM, and
+p = 10^(-PA/20) for the PA values of the CELL register. The base shift B per
+modulation keeps every gain between 896 and 2,893, so its rounding error is
+at most 0.056 %. PA and MOD are static during a report, so G and B are
+registered decodes. MOD 3 is reserved and is handled as QPSK.
 
 ====  ========  ======  ======  ======
 PA    PA (dB)   QPSK    16QAM   64QAM
 ====  ========  ======  ======  ======
-0     -6        16423   7345    3584
-1     -4.77     18921   8462    4129
-2     -3        23198   10374   5062
-3     -1.77     26727   11953   5832
-4     0         32768   14654   7151
-5     1         36766   16442   8023
-6     2         41252   18449   9002
-7     3         46286   20700   10100
+0     -6        1026    918     896
+1     -4.77     1183    1058    1032
+2     -3        1450    1297    1266
+3     -1.77     1670    1494    1458
+4     0         2048    1832    1788
+5     1         2298    2055    2006
+6     2         2578    2306    2251
+7     3         2893    2587    2525
 ====  ========  ======  ======  ======
-
-MOD 3 is reserved and is handled as QPSK.
 
 CRS removal
 -----------
@@ -183,61 +189,54 @@ as a CRS RE only when the neighbor has two ports, otherwise it is a data RE.
 
 The rounding and the subtraction are one addition, y - rnd(V, 3) =
 (8y - V + 3) >> 3, in which the negated estimates are inverted rows whose +1
-fits into the three empty low bits of 8y. The result is saturated to 14 bits
+fits into the three empty low bits of 8y. The result y' is clamped to 14 bits
 at once. Nothing else is subtracted on a CRS RE, so this is the same as
-saturating the residual later. A data RE goes through the same addition with
-a zero estimate.
+clamping the residual later. A data RE goes through the same addition with a
+zero estimate.
 
 Slicing
 -------
 
-The decision needs to be right only away from the boundaries, so the MRC runs
-on short copies of the port-0 estimate. Per half RB we take the block shift
-s, the smallest shift (0 to 8) that brings all eight components into 8 bits,
-and the mantissas m = sat(rnd(e, s), 8). For a data RE with received y (per
-antenna a)
+The decision only has to be right away from the boundaries, so the MRC runs
+on short numbers. Per half RB we take the block shift s, the smallest shift
+(0 to 10) that brings all eight components of the port-0 estimate into 6
+bits, and the mantissas m = sat(rnd(e, s), 6). The RE is rounded to
+y8 = sat(rnd(y, 4), 8) per component. For a data RE
 
-   z = sum over a of conj(m_a) y_a,   Q = sum over a of (mI_a^2 + mQ_a^2).
+   z = sum over a of conj(m_a) y8_a,   Q = sum over a of (mI_a^2 + mQ_a^2).
 
-A noise-free y is hc l / 16 with hc the base below and l = l_I + j l_Q the
-odd levels, which is y = e S l / 2^18. Since m is close to e / 2^s,
-z / 2^s is close to Q S l / 2^18, and the boundary between the levels 1 and
-3 (l = 2) lies at
+That is sixteen 6x8 products, each three Booth rows. A noise-free y is
+hc l / 16 with hc the base below and l = l_I + j l_Q the odd levels. Since m
+is close to e / 2^s and y8 to y / 16, z is close to Q G 2^s l / 2^(B+8), and
+the boundary between the levels 1 and 3 lies at
 
-   t = rnd(Q S, 17).
+   T = usat(rnd(Q G, B + 7 - s), 16).
 
-We compare floor(a / 2^s) with t, 2t and 3t, where a is z, or -z - 1 when z
-is negative. This gives the level index 0 to 3 and the odd level 1, 3, 5 or
-7 with the sign of z. A value exactly on a boundary goes to the upper point.
-QPSK uses no threshold.
+The shift B + 7 - s is 7 to 19, so T is shifted once per half and never per
+sample. We compare a with T, 2T and 3T, where a is z, or -z - 1 when z is
+negative. This gives the level index 0 to 3 and the odd level 1, 3, 5 or 7
+with the sign of z. A value exactly on a boundary goes to the upper point.
+QPSK uses no threshold. The clamp of T to 16 bits never changes a decision,
+because the magnitude of z is at most 2^15.
 
-For example, at PA 4 with 16QAM (S = 14654), a half with the estimates
-(9000, -3000), (4000, 2500), (-6000, 1000), (200, -7000) has s = 7 (the
-largest magnitude needs 14 bits), mantissas (70, -23), (31, 20), (-47, 8),
-(2, -55) and t = 1352. The symbol 3 - j sent on that channel gives
-z / 2^7 = 2025 for I (between t and 2t, so 3) and 685 after the sign for Q
-(below t, so -1).
-
-The mantissas are taken from the estimate itself and not from the base,
-because the base is finished only in cycle 11. This costs the one multiplier
-for Q S, which runs once per half RB.
-
-The error of a mantissa is at most half its LSB, so the relative error of
-z / 2^s against Q is below sqrt(2) / sqrt(Q). The largest mantissa is at
-least 64 when s > 0, so this is below 2.2 %, or 15 % of the distance to the
-nearest boundary for the outer 64QAM point.
+For example, at PA 4 with 16QAM (G = 1832, B = 11), a half with the
+estimates (9000, -3000), (4000, 2500), (-6000, 1000), (200, -7000) has s = 9,
+mantissas (18, -6), (8, 5), (-12, 2), (0, -14), Q = 793 and T = 2837. The
+symbol 3 - j sent on that channel is received as (1342, -1006), (811, 196),
+(-950, 503), (-358, -1185) and gives z = (4164, -1351). The I part lies
+between T and 2T, so 3, and the Q part (a = 1350) lies below T, so -1.
 
 Reconstruction
 --------------
 
-The reconstruction base is hc = rnd(e S, 14), which is 16 h / sqrt(K), and
-the reconstructed symbol is hc (l_I + j l_Q) / 16 for the signed levels l.
-An odd level 1 + 2 i0 + 4 i1 times hc is the sum of the rows hc, 2hc and 4hc
-picked by the index bits, and a negative term takes the inverted rows and 3
-more in a constant row. The six rows of a component and the constant (which
-also holds the 8 of the rounding) are compressed to two in cycle 11. The
-residual y' - floor(V / 16) is then (16y' + 15 - V) >> 4, a single addition
-in cycle 12. The base keeps the full precision, so the residual does not
+The reconstruction base is hc = rnd(e G, B), which is 16 h / sqrt(K) in
+1/16 LSB. The reconstructed symbol is hc (l_I + j l_Q) / 16 for the signed
+levels l. An odd level 2i + 1 times hc is two rows, hc and (2i) hc, with 7 hc
+taken as 8 hc - hc. A negative term takes the inverted rows, and their +1
+joins the 7 of the rounding in the four empty low bits of 16y'. The four
+rows of a component and 16y' are compressed to two in stage 10, and the
+residual y' - rnd(V, 4) = (16y' + 7 - V) >> 4 is one addition in stage 11.
+The base keeps the full precision of the estimate, so the residual does not
 depend on the mantissas once the decision is right.
 
 With two neighbor ports the data layer is taken as sent on port 0's channel
@@ -254,13 +253,15 @@ fields are taken over their whole 16-bit range, so no value below can wrap.
 Quantity            Bits    Definition                                   Unit
 ==================  ======  ===========================================  ========
 e (est0, est1)      16 s    ``n0_rdata``, ``n1_rdata`` fields            ADC LSB
-s                   4 u     block shift, 0 to 8
-m                   8 s     sat(rnd(e, s), 8), port 0                    2^s LSB
-Q                   18 u    sum of mI^2 + mQ^2 over four antennas
-t                   16 u    rnd(Q S, 17)
-z                   23 s    MRC sum over m, exact
-hc                  18 s    rnd(e S, 14)                                 1/16 LSB
-V (data)            22 s    hc_I l_I - hc_Q l_Q, hc_I l_Q + hc_Q l_I     1/16 LSB
+G                   12 u    gain table above
+s                   4 u     block shift, 0 to 10
+m                   6 s     sat(rnd(e, s), 6), port 0                    2^s LSB
+y8                  8 s     sat(rnd(y, 4), 8)                            16 LSB
+Q                   14 u    sum of mI^2 + mQ^2 over four antennas
+T                   16 u    usat(rnd(Q G, B + 7 - s), 16)
+z                   17 s    MRC sum over m and y8, exact
+hc                  18 s    rnd(e G, B)                                  1/16 LSB
+V (data)            20 s    hc_I l_I - hc_Q l_Q, hc_I l_Q + hc_Q l_I     1/16 LSB
 V (CRS)             18 s    s_I e_I - s_Q e_Q, s_Q e_I + s_I e_Q         1/8 LSB
 y'                  14 s    sat(y - rnd(V, 3), 14) on CRS REs, else y    ADC LSB
 residual            14 s    sat(y' - rnd(V, 4), 14), V = 0 on CRS REs    ADC LSB
@@ -269,11 +270,11 @@ covariance sum      28 s    sat(sum + term, 28) per sample, from 0
 stored covariance   16 s    sat(rnd(sum, COV_SHIFT), 16)
 ==================  ======  ===========================================  ========
 
-Error bounds
-------------
+Accuracy
+--------
 
-For noise-free inputs within 12 bits these bounds hold, and the model tests
-check them at every PA, both CRS ports and all three modulations.
+The bounds below are for noise-free inputs within 12 bits, and the model
+tests check them at every PA, both CRS ports and all three modulations.
 
 CRS REs, 2 LSB
    The received value is rounded (1/2 LSB), each despread CRS value is off by
@@ -282,10 +283,20 @@ CRS REs, 2 LSB
 
 Data REs, 4 LSB
    The estimate error gives at most 1/p LSB of channel error per component
-   (1.41 LSB at PA 3). Through the outer 64QAM point this is 2.2 LSB. Rounding
-   of y, of hc and of the residual adds about 1.2 LSB, and the error of S
-   0.2 LSB at full scale. This assumes the right decision, which the
-   mantissa error above leaves in place for noise-free symbols.
+   (1.41 LSB at PA 3), which through the outer 64QAM point is 2.2 LSB in the
+   worst alignment. The gain error adds at most 0.056 % of the received
+   value, which is 1.2 LSB at the 12-bit limit. Rounding of y, of hc and of
+   the residual adds about 1.2 LSB. These worst cases do not meet, and over
+   the test channels (300 to 900 LSB per antenna, and up to the 12-bit
+   limit with one strong antenna) no residual was above 2 LSB.
+
+The decision was right for every noise-free symbol we tried down to 30 LSB of
+channel on each antenna, which puts the inner 64QAM points 5 LSB from zero,
+and down to 100 LSB on the strongest antenna when the other three have at
+most 0.3 of its amplitude. Below that the 16 LSB steps of y8 decide. With
+channels of 10 to 30 LSB between one symbol in nine and one in three was
+sliced wrong. The neighbor is then near the noise, and what is not cancelled
+stays in the covariance.
 
 On a CRS RE the residual stays within 2,048 + 4,096 while the estimate is
 within four full-scale CRS values (16,384), so it never clamps. On data REs
@@ -294,36 +305,57 @@ we have reached the clamp only with larger estimates.
 Size and timing
 ===============
 
-The figures below are for the unit with its accumulator. The cell count comes
-from a flat Yosys run with the flow's ABC script and clock gating on the
-ASAP7 RVT slow-corner libraries. The slack comes from OpenROAD without
-placement (``repair_design -pre_placement``, then ``repair_timing`` aiming at
-150 ps, RVT and LVT cells, 27 ps uncertainty, 904.2 ps period).
+The cell counts come from a flat Yosys run with clock gating on the ASAP7 RVT
+slow-corner libraries, once with the flow's ABC script and once with Yosys's
+default ABC script at a 600 ps target. The slack is for the netlist from the
+flow's script and comes from OpenROAD without placement (``repair_design
+-pre_placement``, then ``repair_timing`` aiming at 150 ps, RVT and LVT cells,
+27 ps uncertainty, 904.2 ps period).
 
-==============================  ==========  ==========
-Quantity                        Before      After
-==============================  ==========  ==========
-Cells                           77,466      45,471
-Flops                           4,376       5,964
-Worst slack, buffered           -948 ps     -382 ps
-Worst slack, after repair       not run     -121 ps
-Total negative slack            not run     -10.4 ns
-Sample RE to write flops        10 cycles   13 cycles
-Accumulator cycles per RB       34          34
-==============================  ==========  ==========
+==============================  ===========  ===========
+Quantity                        Before       After
+==============================  ===========  ===========
+Cells, flow ABC script          45,471       33,190
+Cells, default ABC at 600 ps    37,157       26,179
+Flops                           5,964        4,967
+Worst slack, buffered           -382 ps      -373 ps
+Worst slack, after repair       -121 ps      -55 ps
+Total negative slack            -10.4 ns     -2.0 ns
+Sample RE to write flops        13 cycles    12 cycles
+Accumulator cycles per RB       34           34
+==============================  ===========  ===========
 
-The unit is far above the 12,000 cells planned for it. A block of four 8 by
-12 products with its adder took 1,690 cells on its own, so the sixteen MRC
-products need about 6,800. The accumulator with its four 14 by 14 products
-took about 8,300, and the base, squares and threshold products together
-about as much again.
+The flops split as follows, counted by register name in the flat netlist.
 
-Timing is not met. The remaining paths are wide carry-propagate adds and
-compares (slicing, the squares, CRS removal, the accumulate loop). ABC maps
-several of them as ripple chains of MAJ cells, up to 15 in a row, because the
-flow's ABC script has no delay target and recovers area on every path that
-is shorter than its own longest one. The same RTL mapped with the default
-ABC script at a 550 ps target gives 37,159 cells and -80 ps after repair.
+===============================  ======  =====
+Block                            Before  After
+===============================  ======  =====
+Accumulator                      1,333   1,183
+Estimate registers               512     512
+MRC                              642     322
+Mantissas and threshold          457     280
+Base multipliers and base        806     644
+Reconstruction and residual      448     416
+CRS removal                      224     224
+RE and tag delay lines           1,106   966
+Write and control                436     420
+===============================  ======  =====
+
+Most of the saving comes from the MRC (sixteen 6x8 products instead of
+sixteen 8x12), the 12-bit gain in place of a 17-bit scale in the four base
+multipliers and the threshold product, Booth rows without sign extension,
+and a pipeline one stage shorter. The flow's ABC script maps for depth and
+duplicates logic in deep cones, which is why splitting the CRS removal, the
+reconstruction and the covariance rounding over two stages each took 1,850
+cells off its count although it added 357 flops.
+
+The unit is still above its 25,000-cell share with the flow's script, and
+timing is not met. After repair the worst paths are the slicing stage (the
+threshold of the RE's half, 3T and three compares), the first MRC stage, the
+block shift and mantissas, and the term add of the accumulator. The netlist
+from the default ABC script reaches -35 ps (-0.8 ns total) after the same
+repair, and there the accumulate loop is the worst path, a 30-bit add and the
+clamp in the one cycle that the loop is allowed.
 
 Ports
 =====
@@ -355,10 +387,12 @@ Port               Dir   Bits  Use
 =================  ====  ====  ==================================================
 
 ``x_crs_i``, ``x_crs_q`` and ``x_last`` are unused. The unit expects exactly
-four sample REs per RB in RB and sample order, as the stream order fixes.
-``canc_busy`` feeds the unit's root clock gate, and ``start`` must therefore
-arrive while the unit clock runs. ``n0_rdata`` feeds the block shift and the
-mantissas directly, so its path from the SRAM wrapper flops is a full stage.
+four sample REs per RB in RB and sample order, as the stream order fixes, and
+the first sample RE of every RB in a half of the same parity, as the fixed
+sample positions give. ``canc_busy`` feeds the unit's root clock gate, and
+``start`` must therefore arrive while the unit clock runs. ``n0_rdata`` feeds
+the block shift and the mantissas directly, so its path from the SRAM wrapper
+flops is a full stage.
 
 Model
 =====
@@ -374,15 +408,17 @@ per RB the 16 stored values in SRAM order.
 Verification
 ============
 
-The model tests check the error bounds above, slicing of noise-free symbols
-of every modulation at every PA, the block shift and mantissas at their
-edges, the threshold against the levels, saturation of the residual and of
-the covariance sums, and rounding half up.
+The model tests check the accuracy bounds above, slicing of noise-free
+symbols of every modulation at every PA (also at full scale and with a weak
+neighbor), the gain table against its formula, the block shift and mantissas
+at their edges, the threshold against the levels and its clamp, saturation of
+the residual and of the covariance sums, and rounding half up.
 
 The RTL was compared bit-exactly with the model outside the repository over
 192 reports: every PA and MOD value, one and two ports, back-to-back, gapped
 and sparse streams, estimates shaped like real channels and estimates over
 the whole 16-bit range. Every residual word and every covariance word
-matched, every sample RE was written 13 cycles after it arrived, and no RB
-took more than 34 cycles in the accumulator. Inside the repository the RTL is
-checked only by the engine testbench.
+matched, every sample RE was written 12 cycles after it arrived, and no RB
+took more than 34 cycles in the accumulator. The same comparison failed in 25
+of the 192 reports with the rounding constant of y8 changed from 8 to 7.
+Inside the repository the RTL is checked only by the engine testbench.

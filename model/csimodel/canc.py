@@ -2,7 +2,7 @@
 
 import math
 
-from .fixedpoint import rnd, sat
+from .fixedpoint import rnd, sat, usat
 
 N_RB = 100
 SAMPLES_PER_RB = 4
@@ -15,19 +15,25 @@ RESIDUAL_BITS = 14
 ACC_BITS = 28
 COV_BITS = 16
 
+MANTISSA_BITS = 6
+SLICE_RE_BITS = 8
+THRESHOLD_BITS = 16
+
+# hc = rnd(e * GAIN, BASE_SHIFT), one shift per modulation
+BASE_SHIFT = (10, 11, 12)
+
 
 def _half_up(x):
     return int(math.floor(x + 0.5))
 
 
-def _symbol_scale(pa, mod):
+def _gain(pa, mod):
     amplitude = 10 ** (-PA_DB[pa] / 20)
-    return _half_up(2 ** 16 / (math.sqrt(2) * amplitude * math.sqrt(MOD_POWER[mod])))
+    return _half_up(2 ** (BASE_SHIFT[mod] + 2) / (math.sqrt(2) * amplitude * math.sqrt(MOD_POWER[mod])))
 
 
-# SYMBOL_SCALE[pa][mod] = 2^16 / (sqrt(2) p sqrt(K)), used for both the
-# reconstruction base and the slicing threshold
-SYMBOL_SCALE = tuple(tuple(_symbol_scale(pa, mod) for mod in range(3)) for pa in range(8))
+# GAIN[pa][mod] = 2^(BASE_SHIFT + 2) / (sqrt(2) p sqrt(K)), 12 bits unsigned
+GAIN = tuple(tuple(_gain(pa, mod) for mod in range(3)) for pa in range(8))
 
 # SRAM order of the 16 stored values, as (a, b, part)
 COV_ORDER = (
@@ -43,29 +49,32 @@ def _mod_index(mod):
     return mod if mod in (0, 1, 2) else 0
 
 
-MANTISSA_BITS = 8
-
-
 def block_shift(est0):
-    """Right shift that brings every estimate component of a half into 8 bits."""
+    """Smallest right shift that brings every component of a half into 6 bits."""
     bits = max((v if v >= 0 else ~v).bit_length() for pair in est0 for v in pair)
     return max(0, bits - (MANTISSA_BITS - 1))
 
 
 def half_params(cfg, est0):
-    """Per half RB: block shift, estimate mantissas, threshold and base hc (1/16 LSB)."""
-    scale = SYMBOL_SCALE[cfg.pa][_mod_index(cfg.mod)]
+    """Per half RB: block shift, mantissas, threshold and base hc (1/16 LSB)."""
+    mod = _mod_index(cfg.mod)
+    gain = GAIN[cfg.pa][mod]
     shift = block_shift(est0)
     mantissa = [(sat(rnd(i, shift), MANTISSA_BITS), sat(rnd(q, shift), MANTISSA_BITS)) for i, q in est0]
     power = sum(i * i + q * q for i, q in mantissa)
-    threshold = rnd(power * scale, 17)
-    base = [(rnd(i * scale, 14), rnd(q * scale, 14)) for i, q in est0]
+    threshold = usat(rnd(power * gain, BASE_SHIFT[mod] + 7 - shift), THRESHOLD_BITS)
+    base = [(rnd(i * gain, BASE_SHIFT[mod]), rnd(q * gain, BASE_SHIFT[mod])) for i, q in est0]
     return shift, mantissa, threshold, base
 
 
-def level(z, threshold, shift, mod):
+def slice_re(y):
+    """The RE as the slicer sees it, 8 bits per component."""
+    return [(sat(rnd(i, 4), SLICE_RE_BITS), sat(rnd(q, 4), SLICE_RE_BITS)) for i, q in y]
+
+
+def level(z, threshold, mod):
     """Signed odd constellation level (1, 3, 5 or 7) of one MRC component."""
-    magnitude = (z if z >= 0 else -z - 1) >> shift
+    magnitude = z if z >= 0 else -z - 1
     steps = 0
     mod = _mod_index(mod)
     if mod >= 1 and magnitude >= threshold:
@@ -79,8 +88,9 @@ def level(z, threshold, shift, mod):
 
 
 def mrc(mantissa, y):
-    z_i = sum(ei * yi + eq * yq for (ei, eq), (yi, yq) in zip(mantissa, y))
-    z_q = sum(ei * yq - eq * yi for (ei, eq), (yi, yq) in zip(mantissa, y))
+    y8 = slice_re(y)
+    z_i = sum(ei * yi + eq * yq for (ei, eq), (yi, yq) in zip(mantissa, y8))
+    z_q = sum(ei * yq - eq * yi for (ei, eq), (yi, yq) in zip(mantissa, y8))
     return z_i, z_q
 
 
@@ -110,10 +120,10 @@ def cancel_beat(cfg, est0, est1, y, crs, sgn):
     elif crs & 2 and cfg.two_ports:
         raw = crs_removed(est1, sgn, y)
     else:
-        shift, mantissa, threshold, base = half_params(cfg, est0)
+        _, mantissa, threshold, base = half_params(cfg, est0)
         z_i, z_q = mrc(mantissa, y)
-        level_i = level(z_i, threshold, shift, cfg.mod)
-        level_q = level(z_q, threshold, shift, cfg.mod)
+        level_i = level(z_i, threshold, cfg.mod)
+        level_q = level(z_q, threshold, cfg.mod)
         raw = data_removed(base, level_i, level_q, y)
     return [(sat(i, RESIDUAL_BITS), sat(q, RESIDUAL_BITS)) for i, q in raw]
 

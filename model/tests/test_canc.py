@@ -42,10 +42,10 @@ def estimate(h, pa, rng):
     return [tuple(value) for value in total]
 
 
-def random_channel(rng, low, high):
+def random_channel(rng, low, high, spread=1.0):
     h = []
-    for _ in range(canc.ANTENNAS):
-        radius = rng.uniform(low, high)
+    for a in range(canc.ANTENNAS):
+        radius = rng.uniform(low, high) * (1.0 if a == 0 else rng.uniform(spread, 1.0))
         angle = rng.uniform(0, 2 * math.pi)
         h.append((radius * math.cos(angle), radius * math.sin(angle)))
     return h
@@ -56,10 +56,16 @@ def constellation(mod):
     return [2 * k - size + 1 for k in range(size)]
 
 
-def test_scale_table():
-    assert canc.SYMBOL_SCALE[4][0] == 32768
-    assert canc.SYMBOL_SCALE[7][0] == 46286
-    assert canc.SYMBOL_SCALE[0][2] == 3584
+def test_gain_table():
+    assert canc.GAIN[4][0] == 2048
+    assert canc.GAIN[7][0] == 2893
+    assert canc.GAIN[0][2] == 896
+    for pa in range(8):
+        for mod in range(3):
+            gain = canc.GAIN[pa][mod]
+            assert 896 <= gain < 4096
+            exact = 2 ** (canc.BASE_SHIFT[mod] + 2) / (math.sqrt(2) * amplitude(pa) * math.sqrt(canc.MOD_POWER[mod]))
+            assert abs(gain - exact) <= 0.5
 
 
 @pytest.mark.parametrize("pa", range(8))
@@ -89,36 +95,58 @@ def test_port1_position_is_data_with_one_port():
     assert as_data == canc.cancel_beat(cfg, est, est, y, 0, 0)
 
 
-@pytest.mark.parametrize("mod", [0, 1, 2])
-@pytest.mark.parametrize("pa", range(8))
-def test_data_symbols_slice_and_cancel(mod, pa):
-    rng = random.Random(10 * mod + pa)
+def check_data_symbols(mod, pa, rng, low, high, spread):
     cfg = Config(pa=pa, mod=mod)
     norm = math.sqrt(canc.MOD_POWER[mod])
     worst = 0
-    for _ in range(300):
-        h = random_channel(rng, 300, 900)
+    count = 0
+    while count < 300:
+        h = random_channel(rng, low, high, spread)
         est = estimate(h, pa, rng)
         level_i = rng.choice(constellation(mod))
         level_q = rng.choice(constellation(mod))
         y = received(h, (level_i / norm, level_q / norm))
-        shift, mantissa, threshold, _ = canc.half_params(cfg, est)
+        if max(abs(v) for pair in y for v in pair) > 2047:
+            continue
+        count += 1
+        _, mantissa, threshold, _ = canc.half_params(cfg, est)
         z_i, z_q = canc.mrc(mantissa, y)
-        assert canc.level(z_i, threshold, shift, mod) == level_i
-        assert canc.level(z_q, threshold, shift, mod) == level_q
+        assert canc.level(z_i, threshold, mod) == level_i
+        assert canc.level(z_q, threshold, mod) == level_q
         residual = canc.cancel_beat(cfg, est, est, y, 0, 0)
         worst = max(worst, max(abs(v) for pair in residual for v in pair))
-    assert worst <= DATA_BOUND
+    return worst
+
+
+@pytest.mark.parametrize("mod", [0, 1, 2])
+@pytest.mark.parametrize("pa", range(8))
+def test_data_symbols_slice_and_cancel(mod, pa):
+    rng = random.Random(10 * mod + pa)
+    assert check_data_symbols(mod, pa, rng, 300, 900, 1.0) <= DATA_BOUND
+
+
+@pytest.mark.parametrize("mod", [0, 1, 2])
+@pytest.mark.parametrize("pa", [0, 4, 7])
+def test_data_symbols_at_full_scale(mod, pa):
+    # outer points up to the 12-bit limit, one strong antenna
+    rng = random.Random(100 + 10 * mod + pa)
+    assert check_data_symbols(mod, pa, rng, 1200, 1850, 0.0) <= DATA_BOUND
+
+
+@pytest.mark.parametrize("mod", [1, 2])
+def test_data_symbols_weak_neighbor(mod):
+    rng = random.Random(200 + mod)
+    assert check_data_symbols(mod, 4, rng, 30, 100, 1.0) <= DATA_BOUND
 
 
 def test_block_shift_and_mantissa():
     cfg = Config(pa=4, mod=0)
     cases = [
-        ([(127, -128)] + [(0, 0)] * 3, 0, (127, -128)),
-        ([(128, 0)] + [(0, 0)] * 3, 1, (64, 0)),
-        ([(255, -255)] + [(0, 0)] * 3, 1, (127, -127)),
-        ([(16384, 0)] + [(0, 0)] * 3, 8, (64, 0)),
-        ([(-32768, 32767)] + [(0, 0)] * 3, 8, (-128, 127)),
+        ([(31, -32)] + [(0, 0)] * 3, 0, (31, -32)),
+        ([(32, 0)] + [(0, 0)] * 3, 1, (16, 0)),
+        ([(63, -63)] + [(0, 0)] * 3, 1, (31, -31)),
+        ([(16384, 0)] + [(0, 0)] * 3, 10, (16, 0)),
+        ([(-32768, 32767)] + [(0, 0)] * 3, 10, (-32, 31)),
     ]
     for est, shift, first in cases:
         got_shift, mantissa, _, _ = canc.half_params(cfg, est)
@@ -134,22 +162,33 @@ def test_threshold_sits_between_levels():
     for _ in range(50):
         h = random_channel(rng, 300, 900)
         est = estimate(h, 4, rng)
-        shift, mantissa, threshold, _ = canc.half_params(cfg, est)
+        _, mantissa, threshold, _ = canc.half_params(cfg, est)
         for value in (1, 3):
             z_i, _ = canc.mrc(mantissa, received(h, (value / norm, 0)))
-            ratio = (z_i >> shift) / threshold
+            ratio = z_i / threshold
             assert abs(ratio - value / 2) < 0.1 * value
 
 
 def test_level_boundaries():
     # exactly on a boundary a value goes to the upper point
-    assert canc.level(100, 100, 0, 1) == 3
-    assert canc.level(99, 100, 0, 1) == 1
-    assert canc.level(-100, 100, 0, 1) == -1
-    assert canc.level(-101, 100, 0, 1) == -3
-    assert canc.level(300, 100, 0, 2) == 7
-    assert canc.level(299, 100, 0, 2) == 5
-    assert canc.level(10 ** 6, 100, 0, 0) == 1
+    assert canc.level(100, 100, 1) == 3
+    assert canc.level(99, 100, 1) == 1
+    assert canc.level(-100, 100, 1) == -1
+    assert canc.level(-101, 100, 1) == -3
+    assert canc.level(300, 100, 2) == 7
+    assert canc.level(299, 100, 2) == 5
+    assert canc.level(32768, 65535, 2) == 1
+    assert canc.level(10 ** 6, 100, 0) == 1
+
+
+def test_threshold_clamps():
+    # a large power and gain would pass 16 bits, and every |z| stays below it
+    cfg = Config(pa=7, mod=1)
+    est = [(-32768, -32768)] * 4
+    shift, mantissa, threshold, _ = canc.half_params(cfg, est)
+    assert shift == 10
+    assert mantissa[0] == (-32, -32)
+    assert threshold == 65535
 
 
 def test_residual_saturates():
@@ -160,6 +199,7 @@ def test_residual_saturates():
     residual = canc.cancel_beat(cfg, est, est, y, 0, 0)
     assert residual[1] == (0, 8191)
     assert residual[2] == (-3739, -3739)
+    assert residual[3] == (353, 2400)
 
 
 def saturating_samples():
