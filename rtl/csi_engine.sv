@@ -709,6 +709,17 @@ module csi_engine #(
     );
   end
 
+  // SE is capped at 1422 inside the lane, so bit 11 of every result is a
+  // constant 0 that the lane's timing model has no arc for. The report takes
+  // it as 0 to keep that pin out of the engine's timing.
+  logic [12*N_LANES-1:0] report_se0;
+  logic [12*N_LANES-1:0] report_se1;
+
+  for (genvar i = 0; i < N_LANES; i++) begin : g_result
+    assign report_se0[12 * i +: 12] = {1'b0, res_se0[12 * i +: 11]};
+    assign report_se1[12 * i +: 12] = {1'b0, res_se1[12 * i +: 11]};
+  end
+
   // Report and its SRAM
   logic        r_ce;
   logic        r_we;
@@ -722,8 +733,8 @@ module csi_engine #(
     .start(start),
     .res_valid(res_valid),
     .res_hyp(res_hyp),
-    .res_se0(res_se0),
-    .res_se1(res_se1),
+    .res_se0(report_se0),
+    .res_se1(report_se1),
     .report_id(report_id),
     .clamp_count(clamp_count),
     .drop_count(drop_count),

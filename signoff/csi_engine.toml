@@ -5,7 +5,7 @@ patience = 4
 
 [files]
 synth = "build/csi_engine/synth.v"
-odb = "build/csi_engine/final.odb"
+odb = "build/csi_engine/place.odb"
 gds = "build/csi_engine/final.gds"
 
 [[mode]]
@@ -30,7 +30,7 @@ model = ["tb/models/fakeram7_128x64.v"]
 name = "csi_lane"
 lef = "build/csi_lane/csi_lane.lef"
 gds = "build/csi_lane/final.gds"
-lib = { slow = "build/csi_lane/csi_lane_slow.lib", fast = "build/csi_lane/csi_lane_fast.lib" }
+lib = { slow = "build/csi_lane/csi_lane_slow.lib", typical = "build/csi_lane/csi_lane_typical.lib", fast = "build/csi_lane/csi_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,3 @@
+# csi_engine, functional mode
+set csi_mode func
+source constraints/csi_engine.sdc

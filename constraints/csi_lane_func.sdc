@@ -1,0 +1,3 @@
+# csi_lane, functional mode
+set csi_mode func
+source constraints/csi_lane.sdc

@@ -1,0 +1,310 @@
+=====================
+Implementation flow
+=====================
+
+The engine is built in two levels. The scoring lane ``csi_lane`` is
+hardened once and placed ``N_LANES`` times in ``csi_engine`` as a macro,
+next to the nine SRAMs. Each level goes through the same stages: synthesis
+in OpenROAD-flow-scripts with our own Yosys script, then our own openroad
+stages for floorplan, power grid, global placement and detailed placement.
+The lane's LEF abstract and Liberty views are written from its placed
+database before the engine floorplan starts.
+
+Stages
+======
+
+Every stage reads the database of the stage before and writes its own
+under ``build/<level>/``. The Makefile hashes the content of each stage's
+inputs (scripts, constraints, RTL and the digest of the stage before) into a
+digest file. A stage reruns only when its digest changes, so editing the
+power grid script reruns the grid and placement but not synthesis or the
+floorplan.
+
+==========  ==============================  ===================  =============================================
+Stage       Scripts                         Output               Work
+==========  ==============================  ===================  =============================================
+synth       ``flow/scripts/synth.tcl``      ``synth.v``          Yosys through ORFS, fine clock gates
+floorplan   ``flow/scripts/floorplan.tcl``  ``floorplan.odb``    scan flops, outline, macros, pins, well taps
+pdn         ``flow/scripts/pdn.tcl``        ``pdn.odb``          power grid, supply connectivity check
+gpl         ``flow/scripts/gpl.tcl``        ``gpl.odb``          constraint check, global placement, pins
+place       ``flow/scripts/place.tcl``      ``place.odb``        repair, legal placement, timing reports
+views       ``flow/scripts/views.tcl``      lane LEF, Liberty    lane only, one corner per session
+==========  ==============================  ===================  =============================================
+
+The level's own floorplan and grid live in ``flow/<level>/floorplan.tcl``
+and ``flow/<level>/pdn.tcl``. ``make ci-flow`` runs the lane through its
+views and the engine through global placement, then
+``scripts/check_floorplan.py`` on both. The targets ``cts``, ``route`` and
+``final`` are reserved for the later stages and fail until they exist.
+
+Synthesis
+---------
+
+Synthesis keeps every module as its own cell group
+(``SYNTH_HIERARCHICAL``, minimum keep size 0), so cell names carry their
+module path (``effective/_09974_`` is in the lane's effective-channel
+unit). Yosys ``clockgate`` turns every register enable that covers at least
+four flops into an ``ICGx1_ASAP7_75t_R``. Its test pin is tied low in
+synthesis and moved to ``scan_en`` in the floorplan stage, because the
+modules below the top have no ``scan_en`` port. Flops map to ``DFFHQNx1``
+to ``x3``, since ``DFFHQx4`` has no scan twin and is barred. All three Vt
+flavours are offered to ABC, with LVT first so that flops and clock buffers
+are LVT.
+
+Yosys's own ABC pass inside ``synth`` is skipped. It ran for more than 20
+minutes on the canceller, and the mapping pass afterwards replaces its
+result anyway.
+
+Scan
+----
+
+The floorplan stage replaces every ``DFFHQNxN`` with ``SDFHxN`` of the
+same Vt, joins SE to ``scan_en`` and loops SI to the flop's own QN. The
+loop gives every scan input a driver and a realistic load until the chains
+are stitched by location after global placement. ``SDFHx1`` has only QN, so
+the chains will invert at every stage.
+
+Floorplan
+=========
+
+Starting utilization is counted at each level as its standard cells after
+synthesis and scan replacement, plus its macros at their full outline, over
+the core area. Well taps are left out.
+
+Lane
+----
+
+The lanes stand in one column of the engine, so the lane height is set by
+the engine core height. Three lanes and two 14 um channels fill the core
+height less 16 um, which with the first engine core of about 227 um gives
+(227 - 16 - 2 x 14) / 3 = 61 um, or 222 rows of 0.27 um (59.94 um of core).
+The width follows from the cell area at 60%, rounded up to the 0.054 um
+site. For the current lane (3,522 um2 after scan replacement) that is
+3,522 / 0.60 / 59.94 = 97.96 um, so the die is 99.04 x 61.02 um.
+
+The plan had 65 x 35 um for 9,000 cells. The lane synthesizes to 23,540
+cells, so the outline was derived again as above. The column stays, and
+the lanes became wider instead of taller, which keeps the engine near
+1.5:1.
+
+All inputs (``g_*``, ``job_*``, ``clk``, ``rst_n``, test and scan inputs)
+are placed on the west edge and all outputs (``res_*``, ``scan_out``) on the
+east edge, on M4. Signals are routed on M2 to M5 only, so the engine can
+route over a lane on M6 and M7.
+
+Engine
+------
+
+The core is sized from its own cells, the SRAMs and the lanes:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{SRAM} + N_{LANES} A_{lane}}{0.54}
+
+The nine SRAMs take 4 x 16.72 x 84 + 4 x 16.72 x 21.6 + 16.72 x 42 =
+7,765 um2. The core is shaped at 1.5:1 but is never made lower than the
+lane column plus 16 um, and its width then keeps the area. The die adds
+1.08 um on every side for the pins.
+
+With the current synthesis the engine holds 13,739 um2 of cells after
+scan replacement, and the three lanes take 3 x 99.04 x 61.02 = 18,130 um2.
+That gives (13,739 + 7,765 + 18,130) / 0.54 = 73,396 um2. At 1.5:1 the
+core would be 221 um high, but the lane column needs 3 x 61.02 + 2 x 14 +
+16 = 227.1 um, so the core is 323.2 x 227.1 um (1.42:1).
+
+Data flows from west to east, and the macros are found in the netlist by
+their instance names and placed by rule:
+
+* A 15 um strip along the west edge holds the ``re_*`` and ``ch_*`` port
+  registers and the regenerator.
+* Every fakeram has its pins on the west edge at R0. The estimator pair
+  (``ram_nest0`` at MY, ``ram_nest1`` at R0) stands flush with the south
+  edge east of the strip, with a 15 um channel between the two pin edges.
+* The sample pair (``ram_smp0`` at MY, ``ram_smp1`` at R0) stands flush with
+  the north edge, 15 um east of the estimator pair, again with a 15 um pin
+  channel.
+* The covariance SRAMs sit below the sample pair in two stacks of two,
+  ``ram_cov0`` and ``ram_cov1`` under ``ram_smp0`` at MY and ``ram_cov2`` and
+  ``ram_cov3`` under ``ram_smp1`` at R0, so they share the sample pair's
+  channel with the accumulator.
+* ``ram_score`` stands flush with the east edge at mid height, pins facing
+  west to the report logic and the ``rpt_*`` pins.
+* The lanes form one column at R0 with 14 um channels, 20 um west of
+  ``ram_score``, starting 2.16 um above the south edge. Their ``g_*`` pins
+  face the whitening unit and their ``res_*`` pins face the report unit.
+
+Every macro has a 2 um keep-out, made by cutting the rows around it.
+
+The pins are placed by interface:
+
+==========================================  =====  ===========================================
+Ports                                       Edge   Range
+==========================================  =====  ===========================================
+``re_*``, ``ch_*``                          west   whole edge
+``rpt_*``                                   east   whole edge
+``ahb_*``, ``hclk``, ``hresetn``            north  east of the sample pair
+``clk``, ``rst_n``, ``test_mode``,          south  between the estimator pair and the lanes
+``scan_*``
+==========================================  =====  ===========================================
+
+Pins on the west and east edges are on M4, pins on the north and south
+edges on M5. Signals use M2 to M7.
+
+Clocking
+========
+
+``clk`` enters on the south edge and ``hclk`` on the north edge. The root
+clock gates (``csi_cg``, one per unit and one per lane) are in the RTL. The
+tree is not built in this flow yet, and the following rules are for that
+stage:
+
+* The root gates and their enable flops go on an early branch near the
+  clock entry, so the enable path keeps almost a full period.
+* The SRAM clock pins are taken off the macro tree and clocked 50 to 100 ps
+  ahead of the flops that drive them, which covers their 50 ps hold.
+* The lane's own insertion delay is measured after its tree and given to
+  the engine tree, so the lane flops and the engine's boundary flops see
+  the same clock.
+* The constraints are read again after the tree, so that the port budgets
+  count from the mean clock arrival.
+
+Power grid
+==========
+
+The lane has M1 and M2 rails, M5 straps (0.12 um wide, 5.4 um pitch) and M6
+straps (0.288 um, 5.4 um pitch). The M6 straps are its supply pins.
+
+The engine has the same rails and M5 straps, and an M8 and M9 mesh of
+1.6 um straps at a 21.6 um pitch on top. M5 crosses M8, so one stacked via
+joins them, and M6 and M7 stay free for signals. The SRAM supply pins are
+M4 straps, which the M5 straps cross inside a 2 um macro grid. The lane's
+M6 pins run parallel to M8, so a macro grid over each lane adds M7 straps
+(0.544 um, 10.8 um pitch) that carry the supply from M8 down to M6. The
+vias from M6 and M5 upward use a cut pitch of 0.34 by 0.08 um and those
+from M8 to M9 one of 0.114 um, because the default arrays break the via
+spacing rules.
+
+The static drop allowed is 3% of the supply, shared as 2.5% for the engine
+grid and 0.5% inside the lane, because the two drops add. At 0.7 V that is
+17.5 mV and 3.5 mV. The SRAM estimates give 4 x 4.5 + 4 x 2 + 3 = 29 mW.
+The M8 and M9 straps were sized so that the mesh alone stays well under
+the engine share, and the lane's short M5 and M6 straps carry only the
+lane's own current. No drop has been computed yet, so these widths are
+estimates until the sign-off IR run.
+
+Constraints
+===========
+
+Both levels have one constraints file that the flow reads, and one file per
+sign-off mode that sets ``csi_mode`` and reads it. All times are in ps and
+all loads in fF.
+
+=============================  ======  =====================================================
+File                           Mode    Test pins
+=============================  ======  =====================================================
+``csi_engine.sdc``             flow    ``test_mode`` and ``scan_en`` free
+``csi_engine_func.sdc``        func    both held at 0
+``csi_engine_shift.sdc``       shift   both held at 1, both clocks at 10 ns
+``csi_lane.sdc``               flow    free
+``csi_lane_func.sdc``          func    both held at 0
+``csi_lane_shift.sdc``         shift   both held at 1, clock at 10 ns
+=============================  ======  =====================================================
+
+The lane's views are written in a fifth mode, ``views``, which is ``func``
+without the input driving cell. ``write_timing_model`` would otherwise add
+the driver's delay to every arc, and the engine times its own drivers.
+
+Clocks
+------
+
+==========  ================  ===========  ==========
+Clock       Period            Setup unc.   Hold unc.
+==========  ================  ===========  ==========
+``clk``     904.2 (10,000)    27           8
+``hclk``    2,500 (10,000)    75           8
+==========  ================  ===========  ==========
+
+Periods in parentheses are those of shift mode. Every cell and net has a
+derate of 0.95 early and 1.05 late. The SRAMs have a typical view only, so
+they get 0.90 and 1.10.
+
+Port budgets
+------------
+
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and every output has a 10 fF
+load. Port delays count from the mean clock arrival at the port registers
+(``at_mean_arrival``). Minimum delays are 0.
+
+=======================================  =========  ======  =======
+Ports                                    Clock      Input   Output
+=======================================  =========  ======  =======
+``re_*``, ``ch_*``                       clk        410     410
+``rpt_*``                                clk        450     450
+``ahb_*``                                hclk       1,250   1,100
+``scan_in``, ``scan_out`` 0 to 6         clk        40%     40%
+``scan_in[7]``, ``scan_out[7]``          hclk       40%     40%
+lane inputs and outputs                  clk        400     400
+every port in shift mode                 its own    4,000   4,000
+=======================================  =========  ======  =======
+
+Each side of a lane port owns half of the period, 452 ps. The lane keeps
+52 ps of the outer half back for the skew between its tree and the
+engine's, so its ports see 400 ps outside.
+
+Two handshake paths have no port register. ``rpt_ready`` drives the load
+enable of the report output register (904.2 - 450 - 27 = 427 ps left), and
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` feed the registers behind
+``ahb_hreadyout``, ``ahb_hresp`` and the address phase (2,500 - 1,250 - 75
+= 1,175 ps). Both are ordinary constrained paths.
+
+Exceptions
+----------
+
+* Every path between ``clk`` and ``hclk`` has a ``set_max_delay`` of 900 ps
+  with ``-ignore_clock_latency`` and no hold check. No clock groups are
+  used, so the bound stays on every crossing.
+* ``rst_n`` and ``hresetn`` get the same 900 ps bound and no hold check.
+* In the flow only, ``scan_en`` and ``test_mode`` are bounded by 4,000 ps
+  and have no hold check. They switch only between shift cycles, and a
+  one-period bound made repair build the ``scan_en`` tree of every flop for
+  a timing that no mode needs (the lane's first run missed by 548 ps at a SE
+  pin before this).
+
+Checks
+======
+
+``scripts/check_floorplan.py LEVEL DB`` runs in ``openroad -python`` and
+fails when the placed level breaks one of these rules:
+
+* starting utilization within 1.5 points of 60% (lane) or 54% (engine),
+  taken from ``floorplan.odb``
+* every instance placed, every macro fixed, inside the core and apart
+* no placement row within 2 um of a macro (cells before legalization may
+  still cross the keep-out, rows never do)
+* every pin on its edge and layer as in the table above
+* SRAM pairs with their pin edges facing each other, the estimator pair on
+  the south edge and the sample pair on the north edge east of it (each
+  within one row, because ``place_macro`` snaps pins to the tracks), covariance
+  SRAMs below it, ``ram_score`` on the east edge at R0, lanes in one column
+  at R0 with 14 um channels
+* top signal layer M5 (lane) or M7 (engine), supply wires up to M6 (lane) or
+  M9 (engine) with the straps present, supply pins on M6 (lane) or M8 and M9
+  (engine)
+* no flop without scan, and SE of every scan flop and clock gate fed from
+  ``scan_en`` through buffers only
+
+The gpl stage stops on an unconstrained endpoint, the pdn stage on a
+supply pin that does not reach the grid, and ``make ci-flow`` on any STA
+warning that a name in the constraints matched nothing.
+
+Open points
+===========
+
+* The lane is 23,540 cells against the 9,000 of the plan (and the ceiling
+  of 18,000), and the rest of the engine 97,634 against 23,000 (ceiling
+  46,000). The outlines above follow the real sizes, so the floorplan holds,
+  but both cell limits are missed.
+* Scan chains are not stitched, the clock tree is not built and no
+  route has been run.
+* The lane views come from the placed lane with ideal clocks, so the
+  engine's timing into and out of the lanes is an estimate.
