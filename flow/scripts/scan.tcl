@@ -53,6 +53,38 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $hooked clock gates joined to scan_en"
 
+# Fine gates whose enable became constant 1
+# Synthesis can fold a register's enable to 1 after the gate was inferred.
+# OpenSTA passes no edge through an ICG with ENA held high, which would
+# leave the flops behind it untimed, so such a gate is removed and its
+# flops take the gate's input clock.
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set enable [[$inst findITerm ENA] getNet]
+    if {$enable eq "NULL"} {
+        continue
+    }
+    set driver [$enable getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set source [[$inst findITerm CLK] getNet]
+    set gated [[$inst findITerm GCLK] getNet]
+    foreach sink [$gated getITerms] {
+        if {[$sink getInst] ne $inst} {
+            $sink disconnect
+            $sink connect $source
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $gated
+    incr removed
+}
+puts "scan: $removed clock gates with a constant enable removed"
+
 # Tie cells left without loads
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} {
