@@ -143,6 +143,26 @@ ci-flow: build/csi_engine/gpl.odb build/csi_lane/place.odb
 	python3 scripts/check_floorplan.py csi_engine build/csi_engine/gpl.odb
 	! grep -H "WARNING STA-03.*not found" build/csi_lane/*.log build/csi_engine/*.log
 
+# Checks
+# model: the reference model's own tests. bench: sign-off's lock, design
+# and bench groups at both levels. early: sign-off's constraint and tap
+# checks on the lane's placed database and the engine's global placement.
+SIGNOFF_OUT := build/signoff-ci
+
+.PHONY: model bench early ci
+model:
+	python3 -m pytest -q model/tests
+
+bench:
+	signoff run signoff/csi_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/csi_lane
+	signoff run signoff/csi_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/csi_engine
+
+early: build/csi_lane/place.odb build/csi_engine/gpl.odb
+	signoff run signoff/csi_lane.toml --early build/csi_lane/place.odb --out $(SIGNOFF_OUT)/csi_lane.early
+	signoff run signoff/csi_engine.toml --early build/csi_engine/gpl.odb --out $(SIGNOFF_OUT)/csi_engine.early
+
+ci: model bench ci-flow early
+
 # Later stages
 cts route final:
 	@echo "$@: not in this flow yet" >&2; false

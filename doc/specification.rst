@@ -253,3 +253,79 @@ counts the 5,200 beats of the report, deals jobs, starts G transfers and
 drives the root clock-gate enables. The port registers, the serving channel
 queue, the isolation gates, the clock gates and the SRAM wrappers sit in
 ``csi_engine``.
+
+Power offset
+============
+
+The neighbor's power offset PA is the ratio of its data EPRE to its CRS
+EPRE, one of {-6, -4.77, -3, -1.77, 0, 1, 2, 3} dB, and p = 10^(-PA/20) is
+the CRS-to-data amplitude ratio. The estimator despreads with unscaled QPSK
+signs, so its sum of four already carries p: a noise-free CRS gives an
+estimate of 8 h p per antenna, where h is the data channel. The canceller
+therefore rebuilds a CRS as the estimate times the sign pattern over 8,
+which is exact and needs no offset at all, and it applies p only once, as a
+gain per PA and modulation, to form the data-layer channel for slicing and
+reconstruction. The regenerator still produces the scaled CRS value
+(``x_crs_i``, ``x_crs_q``), but no unit reads it. An earlier form of the
+plan scaled both the estimate and the regenerated CRS by the offset, which
+left 75% of a noise-free CRS in place at -6 dB (design review, finding 16).
+
+With two neighbor ports the data layer is taken as sent on the port-0
+channel, since the neighbor's precoder is not signaled. Port 1 is used for
+CRS removal only.
+
+Size and lane count
+===================
+
+The plan estimated 9,000 cells per lane and 23,000 for the rest of the
+engine. The first synthesis of the complete RTL (run ``r04`` in ``runs/``)
+measured far more, almost all of it in the arithmetic that the bit-exact
+numerics and the line rate require:
+
+==========================  ===========  ==========================================
+Block                       Cells        Main cost
+==========================  ===========  ==========================================
+``csi_lane``                25,449       G double buffer (1,024 flops), exact 17-bit
+                                         Gram matrix on four squarers, determinant
+``csi_canc``                about 33,000 MRC and reconstruction at one RE per cycle,
+                                         four base and four accumulator multipliers
+``csi_whiten``              about 20,000 one shared complex multiply-accumulate, G and
+                                         channel storage, two factor banks
+rest of ``csi_engine``      about 29,000 regenerator, estimator, report, control,
+                                         port registers and SRAM wrappers
+==========================  ===========  ==========================================
+
+The engine's own netlist is 82,132 cells with three lanes as macros, so the
+total over all levels is about 82,000 + 25,500 N_LANES. Every allowed lane
+count lies far above the planned 50,000 cells, and two lanes come nearest,
+so ``N_LANES`` is 2. Two lanes take ceil(32 / 2) x 8 = 128 cycles per RB,
+which keeps the throughput limit (about 13,200 cycles a report, times two
+lanes, against 28,800). The engine netlist also exceeds the 46,000-cell
+ceiling of the engine limits and its 1.5 times allowance for synthesis, and
+the lane exceeds its 18,000-cell ceiling. Both stand as open items in
+``signoff/pending``. The next reductions are named in the unit chapters
+(narrower carry-save trees in the whitening multiplier, Gram matrix of the
+lane from G^H G once per RB, shorter delay lines in the canceller), and each
+needs a change of the numerics and the same review as the plan.
+
+Throughput
+==========
+
+The workload run of the engine testbench measures ``report_cycles``, the
+core cycles from the last accepted sample RE to the last report beat with
+``rpt_ready`` and ``ch_valid`` held high and every lane enabled. With three
+lanes it measured 8,830 cycles (26,490 lane-cycles against the limit of
+28,800). The figure for two lanes is in the README.
+
+Floorplan and clocking
+======================
+
+The floorplan, the pin sides, the power grid and the clock plan are derived
+in ``units/flow.rst``. In short, the data flows from west to east: stream
+pins and the regenerator on the west edge, the estimator SRAM pair flush
+south-west, the sample pair flush north beside it with the covariance SRAMs
+below, the whitening unit east of those, the lane column and then the
+report unit with ``ram_score`` at the east edge beside the report pins. The
+AHB pins are on the north edge and scan, test, ``clk`` and ``rst_n`` on the
+south edge. Starting utilization is 54% at the engine, counted with the
+SRAMs and the lanes at their full outlines.

@@ -6,7 +6,7 @@
 // clock, the units and lanes each run on their own root gate, and the nine
 // SRAMs sit behind csi_sram with a debug read port for the register block.
 module csi_engine #(
-  parameter int N_LANES = 3
+  parameter int N_LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -6,7 +6,7 @@
 // back the same way. Toggle receivers copy their synchronizer output while
 // either domain is in reset, so a reset never looks like an event.
 module csi_regs #(
-  parameter int N_LANES = 3
+  parameter int N_LANES = 2
 ) (
   // fabric domain
   input  logic                 hclk,

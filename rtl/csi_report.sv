@@ -3,7 +3,7 @@
 // subbands to form the wideband sums and find the best hypothesis, then read
 // its 13 subband words once more for the subband CQI.
 module csi_report #(
-    parameter int N_LANES = 3
+    parameter int N_LANES = 2
 ) (
     input  logic                  clk,
     input  logic                  rst_n,

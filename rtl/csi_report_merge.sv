@@ -4,7 +4,7 @@
 // With one result per lane every eight cycles, no result waits more than
 // three cycles.
 module csi_report_merge #(
-    parameter int N_LANES = 3
+    parameter int N_LANES = 2
 ) (
     input  logic                 clk,
     input  logic                 rst_n,

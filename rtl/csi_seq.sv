@@ -6,7 +6,7 @@
 // hypotheses of each RB round robin over the enabled lanes, one round every
 // eight cycles, with the next RB's G sent in the gap after the last round.
 module csi_seq #(
-  parameter int N_LANES = 3
+  parameter int N_LANES = 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

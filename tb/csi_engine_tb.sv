@@ -141,7 +141,8 @@ module csi_engine_tb;
 
   task automatic finish_bench();
     if (errors == 0) begin
-      $display("BENCH PASS %s", test_name);
+      $display("%s: no mismatches", test_name);
+      $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %s: %0d mismatches", test_name, errors);
     end

@@ -64,10 +64,12 @@ module csi_lane_tb;
   endfunction
 
   task automatic finish_bench(string name);
-    if (errors == 0)
-      $display("BENCH PASS %s", name);
-    else
+    if (errors == 0) begin
+      $display("%s: no mismatches", name);
+      $display("BENCH PASS");
+    end else begin
       $display("BENCH FAIL %s: %0d mismatches", name, errors);
+    end
     $finish;
   endtask
 

@@ -22,5 +22,5 @@ class Config:
     samples: list = field(default_factory=default_samples)
     cov_shift: int = 8
     diag_load: int = 16
-    lane_mask: int = 0b111
+    lane_mask: int = 0b11
     report_id: int = 0
