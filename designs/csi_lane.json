@@ -36,7 +36,8 @@
     "plusargs": [
       "+case=lane_random",
       "+case=lane_corner",
-      "+case=lane_random +gaps=1"
+      "+case=lane_random +gaps=1",
+      "+case=lane_random +early=1"
     ]
   },
   "spec": "doc/specification.rst",

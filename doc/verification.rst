@@ -202,6 +202,16 @@ cycles, and G lands at a random place in the gap. Every result must match
 ``res.hex`` in order, bit for bit, and at the same latency as the first one.
 A result with no job outstanding, or a missing result, fails the run.
 
+With ``+early=1`` the jobs have the same random spacing as with ``+gaps=1``,
+and G of the next RB arrives in pieces. Columns 0 to 2 come one at a time at
+random cycles between the first and the last job of the current RB, and
+column 3 comes at a random cycle from the last job up to the cycle before the
+next RB's first job. A lane that ends a load on a column other than 3, or
+copies the load buffer at every job, mixes two RBs in the jobs after an early
+column and fails this run. The order in which a job reads the antennas cannot
+be seen at the ports, because every Gram term is a sum over the antennas, so
+no run checks it.
+
 ==================================  ====================================================
 Run                                 What it checks
 ==================================  ====================================================
@@ -209,6 +219,8 @@ Run                                 What it checks
                                     eight cycles
 ``+case=lane_corner``               zero, full-scale and saturating G
 ``+case=lane_random +gaps=1``       the same results with random job spacing and G timing
+``+case=lane_random +early=1``      the same results with columns 0 to 2 of the next RB
+                                    loaded among the jobs of the current one
 ==================================  ====================================================
 
 Coverage of the design review

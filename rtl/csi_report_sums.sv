@@ -103,13 +103,12 @@ module csi_report_sums (
         end
     end
 
-    always_comb begin
-        write_hyps = '0;
-        if (write_word < 4'd4) begin
-            write_hyps[4*write_word +: 4] = 4'hF;
-        end else begin
-            write_hyps[16 + 2*(write_word - 4'd4) +: 2] = 2'b11;
-        end
+    // Each hypothesis compares its own word number, because Yosys reads a
+    // variable part-select on the left of an assignment differently from
+    // simulators.
+    for (genvar hyp = 0; hyp < 32; hyp++) begin : g_write_hyp
+        localparam logic [3:0] WORD = (hyp < 16) ? 4'(hyp / 4) : 4'(4 + (hyp - 16) / 2);
+        assign write_hyps[hyp] = write_word == WORD;
     end
 
     // subband bookkeeping

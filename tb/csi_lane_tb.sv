@@ -141,43 +141,13 @@ module csi_lane_tb;
     end
   endtask
 
-  string name = "lane_random";
-  string root = "tests/cases";
-  int gaps = 0;
-  int seed = 1;
-
-  initial begin
+  // G of RB 0, then jobs every eight cycles or with random gaps.
+  // G of the next RB goes in the gap after the last job of an RB.
+  task automatic drive_gap_loads();
     int extra;
     int offset;
     int job;
-    void'($value$plusargs("case=%s", name));
-    void'($value$plusargs("cases=%s", root));
-    void'($value$plusargs("gaps=%d", gaps));
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
 
-    meta_mem[0] = '0;
-    meta_mem[1] = '0;
-    $readmemh({root, "/", name, "/meta.hex"}, meta_mem);
-    rbs = int'(meta_mem[0]);
-    jobs_per_rb = int'(meta_mem[1]);
-    if (rbs < 1 || rbs > MAX_RBS || jobs_per_rb < 1 || jobs_per_rb > 32) begin
-      mismatch($sformatf("meta.hex gives %0d RBs of %0d jobs", rbs, jobs_per_rb));
-      finish_bench(name);
-    end
-    total_jobs = rbs * jobs_per_rb;
-    $readmemh({root, "/", name, "/g.hex"}, g_mem, 0, 4 * rbs - 1);
-    $readmemh({root, "/", name, "/jobs.hex"}, jobs_mem, 0, total_jobs - 1);
-    $readmemh({root, "/", name, "/res.hex"}, res_mem, 0, total_jobs - 1);
-    $display("case %s: %0d RBs, %0d jobs each, gaps %0d", name, rbs, jobs_per_rb, gaps);
-
-    repeat (8) @(posedge clk);
-    @(negedge clk);
-    rst_n <= 1'b1;
-    @(negedge clk);
-
-    // G of RB 0, then jobs every eight cycles or with random gaps.
-    // G of the next RB goes in the gap after the last job of an RB.
     load_g(0);
     idle(1 + (gaps != 0 ? int'($urandom % 6) : 0));
     job = 0;
@@ -204,6 +174,122 @@ module csi_lane_tb;
         end
       end
     end
+  endtask
+
+  // Early G loading, planned cycle by cycle. Columns 0 to 2 of RB n + 1 go
+  // between the first and last jobs of RB n, and column 3 anywhere from the
+  // last job to the cycle before the next one, the loosest timing allowed.
+  int job_time [0:MAX_JOBS - 1];
+  int column_at [];
+
+  task automatic plan_early(output int length);
+    int time_next;
+    int first;
+    int last;
+    int next_first;
+    int when;
+
+    time_next = 4 + int'($urandom % 6);
+    for (int job = 0; job < total_jobs; job++) begin
+      job_time[job] = time_next;
+      time_next += JOB_SPACING;
+      if ($urandom % 4 == 0)
+        time_next += int'($urandom % 24);
+    end
+    length = time_next;
+    column_at = new[length];
+    foreach (column_at[t])
+      column_at[t] = -1;
+    for (int column = 0; column < 4; column++)
+      column_at[column] = column;
+
+    for (int rb = 0; rb + 1 < rbs; rb++) begin
+      first = job_time[rb * jobs_per_rb];
+      last = job_time[rb * jobs_per_rb + jobs_per_rb - 1];
+      next_first = job_time[(rb + 1) * jobs_per_rb];
+      when = last + int'($urandom % (next_first - last));
+      column_at[when] = 4 * (rb + 1) + 3;
+
+      for (int column = 0; column < 3; column++) begin
+        do begin
+          if (jobs_per_rb > 1)
+            when = first + 1 + int'($urandom % (last - first - 1));
+          else
+            when = last + 1 + int'($urandom % (next_first - last - 1));
+        end while (column_at[when] >= 0);
+        column_at[when] = 4 * (rb + 1) + column;
+      end
+    end
+  endtask
+
+  task automatic drive_early();
+    int length;
+    int job;
+
+    plan_early(length);
+    job = 0;
+    for (int t = 0; t < length; t++) begin
+      if (column_at[t] >= 0) begin
+        g_valid <= 1'b1;
+        g_col <= 2'(column_at[t] % 4);
+        g_data <= g_mem[column_at[t]];
+      end else begin
+        g_valid <= 1'b0;
+        g_col <= 2'($urandom);
+        g_data <= {$urandom, $urandom, $urandom, $urandom};
+      end
+      if (job < total_jobs && job_time[job] == t) begin
+        job_valid <= 1'b1;
+        job_hyp <= jobs_mem[job][4:0];
+        job++;
+      end else begin
+        job_valid <= 1'b0;
+        job_hyp <= 5'($urandom);
+      end
+      @(negedge clk);
+    end
+    g_valid <= 1'b0;
+    job_valid <= 1'b0;
+  endtask
+
+  string name = "lane_random";
+  string root = "tests/cases";
+  int gaps = 0;
+  int early = 0;
+  int seed = 1;
+
+  initial begin
+    void'($value$plusargs("case=%s", name));
+    void'($value$plusargs("cases=%s", root));
+    void'($value$plusargs("gaps=%d", gaps));
+    void'($value$plusargs("early=%d", early));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    meta_mem[0] = '0;
+    meta_mem[1] = '0;
+    $readmemh({root, "/", name, "/meta.hex"}, meta_mem);
+    rbs = int'(meta_mem[0]);
+    jobs_per_rb = int'(meta_mem[1]);
+    if (rbs < 1 || rbs > MAX_RBS || jobs_per_rb < 1 || jobs_per_rb > 32) begin
+      mismatch($sformatf("meta.hex gives %0d RBs of %0d jobs", rbs, jobs_per_rb));
+      finish_bench(name);
+    end
+    total_jobs = rbs * jobs_per_rb;
+    $readmemh({root, "/", name, "/g.hex"}, g_mem, 0, 4 * rbs - 1);
+    $readmemh({root, "/", name, "/jobs.hex"}, jobs_mem, 0, total_jobs - 1);
+    $readmemh({root, "/", name, "/res.hex"}, res_mem, 0, total_jobs - 1);
+    $display("case %s: %0d RBs, %0d jobs each, gaps %0d, early %0d", name, rbs, jobs_per_rb, gaps, early);
+
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    @(negedge clk);
+
+    if (early != 0)
+      drive_early();
+    else
+      drive_gap_loads();
 
     // drain
     for (int i = 0; i < 200 && results < total_jobs; i++)
