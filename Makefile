@@ -143,9 +143,14 @@ ci-flow: build/csi_engine/gpl.odb build/csi_lane/place.odb
 	python3 scripts/check_floorplan.py csi_engine build/csi_engine/gpl.odb
 	! grep -H "WARNING STA-03.*not found" build/csi_lane/*.log build/csi_engine/*.log
 
+# Layout picture of a placed level, for runs/
+runs/%_place.png: build/%/place.odb flow/scripts/image.tcl
+	@echo 'read_db build/$*/place.odb; gui::show "source flow/scripts/image.tcl" false' > build/$*/image.tcl
+	IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit build/$*/image.tcl > build/$*/image.log 2>&1
+
 # Checks
-# model: the reference model's own tests. bench: sign-off's lock, design
-# and bench groups at both levels. early: sign-off's constraint and tap
+# model: the reference model's own tests. bench: sign-off's lock, design,
+# bench and mutant checks at both levels. early: sign-off's constraint and tap
 # checks on the lane's placed database and the engine's global placement.
 SIGNOFF_OUT := build/signoff-ci
 
@@ -154,8 +159,8 @@ model:
 	python3 -m pytest -q model/tests
 
 bench:
-	signoff run signoff/csi_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/csi_lane
-	signoff run signoff/csi_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/csi_engine
+	signoff run signoff/csi_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/csi_lane
+	signoff run signoff/csi_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/csi_engine
 
 early: build/csi_lane/place.odb build/csi_engine/gpl.odb
 	signoff run signoff/csi_lane.toml --early build/csi_lane/place.odb --out $(SIGNOFF_OUT)/csi_lane.early

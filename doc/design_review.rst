@@ -9,6 +9,8 @@ design does about it and the test or run that covers it. Bench runs are named
 as in ``verification.rst`` (``+test=NAME``). A finding stays open until its
 test or run exists and passes, and the status column gives the state at the
 commit that last changed this table.
+The runs named here are the engine and lane bench runs, all of which pass
+in sign-off's bench check at that commit.
 
 First review
 ============
@@ -32,7 +34,7 @@ First review
        running and forces every root gate open. The lanes' ``rst_n`` comes
        from a flop on the ungated clock.
      - ``core_reset``, gate-level runs from random starts
-     - open
+     - open: ``core_reset`` passes; gate-level runs not yet made
    * - 2
      - A reset of one domain alone fires or hangs a toggle crossing: a
        fabric reset clears the start toggle and the core starts on default
@@ -45,7 +47,7 @@ First review
        reset, and a waiting debug read ends with ERROR on core reset or
        after 16 ``hclk`` cycles.
      - ``core_reset``, ``fabric_reset``, ``errors``
-     - open
+     - closed: runs pass
    * - 3
      - A configuration write right behind START lands inside the core's
        capture window (cell ID 0x0FF to 0x100 captured as 0x1FF).
@@ -53,7 +55,7 @@ First review
      - START sets a fabric busy flag at once, and configuration writes and a
        second START get ERROR from the next cycle on.
      - ``errors``
-     - open
+     - closed: ``errors`` passes
    * - 4
      - The first AHB transfer after ``hresetn`` rises is lost while
        ``ahb_hreadyout`` already reads 1.
@@ -61,7 +63,7 @@ First review
      - The address-phase register is not reset, and ``ahb_hreadyout`` stays
        low in a data phase until the internal fabric reset has released.
      - ``fabric_reset``
-     - open
+     - closed: ``fabric_reset`` passes
    * - 5
      - The Cholesky step meets zero or negative pivots: a rank-1 covariance
        with no load, or saturated diagonal sums.
@@ -69,16 +71,16 @@ First review
      - Every pivot is clamped to at least the larger of the load and one
        LSB, in the model and the RTL, and clamps are counted.
      - model tests, ``numeric``
-     - open
+     - closed: model tests and ``numeric`` pass
    * - 6
      - The lane column (3 x 38 um plus channels) is taller than the core,
        and the core was sized as if the lanes were loose cells.
      - high
      - Utilization is counted per level with macros at their outlines. The
-       lanes are 65 x 35 um in one column (two columns of two for four
-       lanes).
+       lane outline is derived from its measured cell area (104.5 x 59.9 um
+       at 60%), and the two lanes stand in one column.
      - CI floorplan check, placed run
-     - open
+     - open: floorplan check passes on the placed engine, the lane outline is now derived from its cell count
    * - 7
      - The four 256x128 SRAMs leave no room for the west logic, and about
        five hold buffers per SRAM input were not budgeted.
@@ -87,7 +89,7 @@ First review
        are early to cover the 50 ps input hold, and the remaining hold
        buffers are counted.
      - placed and clock-tree runs
-     - open
+     - open: placed, no clock tree yet
    * - 8
      - Registering ``rpt_ready`` or the AHB control inputs breaks the
        handshakes (a lost or repeated beat, a stale read, a wait state on
@@ -97,7 +99,7 @@ First review
        ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` decode straight
        into the response and the address phase.
      - ``stalls``, ``errors``, sign-off timing of those paths
-     - open
+     - open: ``stalls`` and ``errors`` pass; sign-off timing of the two paths not run
    * - 9
      - A core reset alone puts ``ch_*`` and ``rpt_*`` out of step with the
        next report.
@@ -105,7 +107,7 @@ First review
      - ``re_first``, ``ch_first`` and ``rpt_last`` mark report boundaries,
        and an armed engine discards everything before the marked beat.
      - ``core_reset``
-     - open
+     - closed: ``core_reset`` passes
    * - 10
      - The one-lane-busy power case never occurs because every lane works
        on every report.
@@ -113,7 +115,7 @@ First review
      - A lane-enable mask captured at start selects the lanes, and a
        one-lane report is bit-exact.
      - ``one_lane``, idle-lane power script
-     - open
+     - open: ``one_lane`` passes; no power script yet
    * - 11
      - Read-modify-writes on ``ram_nest0`` collide across a symbol boundary
        (cell ID 0, k = 1197 in l = 4 then k = 0 in l = 7), and the last
@@ -122,7 +124,7 @@ First review
      - A hold buffer in the estimator defers a write that meets a read, and
        the canceller reads each half RB once.
      - ``vshift``, ``workload``
-     - open
+     - closed: ``vshift`` and ``workload`` pass
    * - 12
      - No CSI-IM sample lies on a neighbor CRS position, so the CRS
        subtraction is dead logic.
@@ -130,7 +132,7 @@ First review
      - The four sample positions are configured and may fall on CRS
        positions. The regenerator keeps Gold state for the sample symbols.
      - ``crs_samples``
-     - open
+     - closed: ``crs_samples`` passes
    * - 13
      - The estimator rounded four times by scaling each CRS by the power
        offset before summing.
@@ -138,7 +140,7 @@ First review
      - Despread with unscaled signs and sum exactly in 16 bits. The offset
        is applied once, in the canceller.
      - model tests, ``numeric``
-     - open
+     - closed: model tests and ``numeric`` pass
    * - 14
      - The kit was said to ship a model for ``fakeram7_128x64``.
      - rejected
@@ -166,7 +168,7 @@ Second review
      - The busy flag is cleared while the synchronized core-reset level is
        active in the fabric domain.
      - ``core_reset``
-     - open
+     - closed: ``core_reset`` passes
    * - 16
      - The power offset is applied to a CRS estimate that already contains
        it, so at -6 dB 75% of a noise-free CRS remains after cancellation.
@@ -175,7 +177,7 @@ Second review
        the estimate scaled by 1/p, and the CRS is rebuilt from that and the
        regenerated p times QPSK, so p cancels.
      - model tests at every PA, ``crs_samples``
-     - open
+     - closed: model tests and ``crs_samples`` pass
    * - 17
      - The serving channel stream can stay one report behind the RE stream
        when START comes after ``re_first`` has passed.
@@ -184,7 +186,7 @@ Second review
        discards serving channel beats until ``ch_first`` with the locked
        ``re_id``.
      - ``errors``, ``core_reset``
-     - open
+     - closed: ``errors`` and ``core_reset`` pass
    * - 18
      - After a fabric reset a new START is accepted while the old report is
        still running, and the old report's done toggle completes it.
@@ -192,7 +194,7 @@ Second review
      - A core-running level crosses through a synchronizer that the fabric
        reset does not clear, and the engine counts as busy while it is set.
      - ``fabric_reset``
-     - open
+     - closed: ``fabric_reset`` passes
    * - 19
      - A debug read after a timed-out one can complete with the earlier
        read's data.
@@ -201,4 +203,4 @@ Second review
        further debug reads get ERROR until its acknowledge has arrived and
        been discarded, or a reset has cleared both sides.
      - ``errors``
-     - open
+     - closed: ``errors`` passes

@@ -1,0 +1,28 @@
+====
+Runs
+====
+
+Every flow run that decided something, in order. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold
+at the fast corner, both with ideal clocks until a clock tree exists.
+Overflow and DRC count stay empty until global and detailed routing run.
+Area is the placed standard-cell area plus macros, from the placement
+report.
+
+=====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
+Run    Level       Stage reached     WNS ps   TNS ps     Hold ps    Overflow  DRC    Area um2         Record
+=====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
+r01    csi_lane    placement         0        0          -9.9                        not recorded     first lane through the flow
+r02    csi_engine  placement         -66.8    -444.5     -12.0                       not recorded     scratch run, endpoint check off
+r03    csi_engine  global place      stopped                                                          ``r03_engine_unconstrained.rst``
+r04    csi_engine  global place      stopped                                                          ``r03_engine_unconstrained.rst``
+r05    csi_lane    placement         0        0          -9.9                        3,775 (60%)      ``r05_lane_compress.rst``
+r06    csi_engine  placement         0        0          -12.1                       32,722 (55%)     ``r06_engine_placed.rst``
+=====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
+
+The unit-level trial syntheses that led to the reworks of the whitening
+unit, the canceller and the lane are in ``unit_trial_synthesis.rst``.
+
+``csi_engine_place.png`` is the placed engine of r06 and
+``csi_lane_place.png`` the placed lane of r05, both written by
+``make runs/LEVEL_place.png``.
