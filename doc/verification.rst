@@ -129,18 +129,21 @@ stalls          basic, twice                     First report with ``rpt_ready``
                                                  between foreign transfers and IDLE cycles, and
                                                  ``ram_score`` read back to back with IDLE and
                                                  foreign transfers mixed in.
-core_reset      basic, four reports              ``rst_n`` pulsed in the neighbor phase (RE beat
+core_reset      basic, five reports              ``rst_n`` pulsed in the neighbor phase (RE beat
                                                  2,000), after serving beat 150 (in the middle of
-                                                 RB 37) and with report beat 1 waiting. During each
-                                                 reset STATUS shows CORE_RESET without BUSY, START
-                                                 and debug reads get ERROR, and the streams keep
-                                                 offering beats. In the first cycle after each
-                                                 reset a CELL write and read and a marked RE and
-                                                 serving beat are sent, and the engine must stay
-                                                 idle. Then a full report, ``ram_smp0`` and
-                                                 ``ram_score``. Last, four debug reads are each
-                                                 met by a core reset and must end with ERROR or
-                                                 the right word, leaving DBG_STALE clear.
+                                                 RB 37), in the scoring phase (once every RE has
+                                                 been sent and serving beat 200 has been taken)
+                                                 and with report beat 1 waiting.
+                                                 During each reset STATUS shows CORE_RESET without
+                                                 BUSY, START and debug reads get ERROR, and the
+                                                 streams keep offering beats. In the first cycle
+                                                 after each reset a CELL write and read and a
+                                                 marked RE and serving beat are sent, and the
+                                                 engine must stay idle. Then a full report,
+                                                 ``ram_smp0`` and ``ram_score``. Last, four debug
+                                                 reads are each met by a core reset and must end
+                                                 with ERROR or the right word, leaving DBG_STALE
+                                                 clear.
 fabric_reset    two_port, two reports            ``hresetn`` pulsed while the lanes score. A write
                                                  and a read of DBG_ADDR in the first cycle after it
                                                  rises, registers back at their reset values,
@@ -157,6 +160,9 @@ errors          basic                            Unmapped offsets, writes to rea
                                                  empty lane mask and a lane that does not exist.
                                                  CELL, SAMPLE, SCALE, LANES and START right behind
                                                  an accepted START, and a debug read while busy.
+                                                 CELL, SAMPLE, SCALE, LANES and DBG_ADDR read back
+                                                 after writes to all the others, in both orders.
+                                                 SAMPLE and DBG_ADDR differ only in address bit 5.
                                                  37 unmarked REs and a six-beat serving stream
                                                  with the wrong ``ch_id`` ahead of the report,
                                                  counted in beat 3 and the registers. A debug read
@@ -237,8 +243,8 @@ Fault     Runs
 5         ``numeric`` (rankdef, saturate, CLAMPS)
 8         ``stalls`` (``rpt_ready`` toggling, back-to-back AHB transfers with
           IDLE and foreign transfers)
-9         ``core_reset`` (reset in mid-stream on each stream and during the
-          report)
+9         ``core_reset`` (reset in mid-stream on each stream, in the scoring
+          phase and during the report)
 10        ``one_lane``
 11        ``vshift``, ``workload``
 12        ``crs_samples``
@@ -264,12 +270,37 @@ we build against a copy made outside the repository in which a write
 replaces the word, and the repository holds no copy of a kit file.
 A build takes about five minutes, almost all of it C++ compilation.
 
+Mutants
+=======
+
+Sign-off's mutation check passes at both levels. Three mutants survive,
+and each was looked at:
+
+* Lane, ``csi_lane_effective.sv`` line 83: a counter that starts at step 4
+  instead of 0. It only changes the order in which a job reads the four
+  antennas, and every Gram sum adds them all, so no legal job spacing
+  shows it. A side-by-side run of 200,000 cycles with jobs at least eight
+  cycles apart found no difference at the ports. It is kept as a survivor.
+* Engine, ``csi_whiten.sv`` line 509: ``nar_valid`` not cleared by reset
+  or start. The extra write it allows lands in channel and factor entries
+  that the next report rewrites before reading them, and the scoring-phase
+  core reset of ``core_reset`` exercises it without a difference at the
+  ports. It is kept as a survivor.
+* Engine, a high-order bit of one carry-save row in lane 0, which the
+  whitened channel of the engine cases never reaches. The lane bench's
+  corner case covers the lane at full scale.
+
+Two earlier survivors led to bench changes: the lane's early-load run
+(columns of the next RB sent during the current RB) and the register
+read-back in ``errors``.
+
 What is not checked
 ===================
 
 * Scan: ``test_mode``, ``scan_en`` and ``scan_in`` are held low and
-  ``scan_out`` is not looked at. Scan has its own shift simulation.
-* Parameters other than the default (two or four lanes).
+  ``scan_out`` is not looked at. The chains are not stitched yet, and no
+  shift simulation exists yet.
+* Lane counts other than the default of two.
 * RE beats after beat 5,199 of a report, and serving beats beyond the 400 of
   a report.
 * Power: the one-lane run shows the function of a masked lane, not that its

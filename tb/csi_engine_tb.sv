@@ -1094,6 +1094,21 @@ module csi_engine_tb;
     pulse_core_reset(40);
     ch_limit = 1 << 30;
 
+    // reset in the scoring phase, with every sample RE taken
+    phase = "core reset in the scoring phase";
+    configure();
+    start_report(OKAY);
+    set_expected_report(0, 0);
+    expect_report = 1'b1;
+    wait_clk(ARM_CYCLES);
+    fork
+      send_re();
+      send_ch();
+    join_none
+    while (!re_done || ch_sent < 4 * 50 + 1)
+      @(posedge clk);
+    pulse_core_reset(40);
+
     // reset with a report beat waiting for rpt_ready
     phase = "core reset during the report";
     configure();
@@ -1250,6 +1265,38 @@ module csi_engine_tb;
     op_sized(1'b1, REG_CELL + 12'h1, 3'd2, ERROR, "misaligned word write");
     op_idle(2);
     op_read(REG_CELL, OKAY, 1'b1, cfg_cell, '1, "CELL unchanged");
+    ahb_run();
+
+    // read-write registers keep their own values
+    // Every register is written in both orders with fields distinct from the
+    // others, so a write decoded into a second register shows in the read
+    // back. SAMPLE and DBG_ADDR differ only in address bit 5.
+    phase = "register read back";
+    ahb_ops.delete();
+    op_write(REG_DBG_ADDR, 32'h0000_0A5C, OKAY, "DBG_ADDR written first");
+    op_write(REG_CELL, 32'h0A25_10C3, OKAY, "CELL");
+    op_write(REG_SAMPLE, 32'h1B2A_4839, OKAY, "SAMPLE");
+    op_write(REG_SCALE, 32'h1234_0005, OKAY, "SCALE");
+    op_write(REG_LANES, 32'h1, OKAY, "LANES");
+    op_read(REG_DBG_ADDR, OKAY, 1'b1, 32'h0000_0A5C, '1, "DBG_ADDR after the other writes");
+    op_read(REG_CELL, OKAY, 1'b1, 32'h0A25_10C3, '1, "CELL read back");
+    op_read(REG_SAMPLE, OKAY, 1'b1, 32'h1B2A_4839, '1, "SAMPLE read back");
+    op_read(REG_SCALE, OKAY, 1'b1, 32'h1234_0005, '1, "SCALE read back");
+    op_read(REG_LANES, OKAY, 1'b1, 32'h1, '1, "LANES read back");
+    op_write(REG_LANES, 32'h2, OKAY, "LANES written first");
+    op_write(REG_SCALE, 32'h00A0_000C, OKAY, "SCALE");
+    op_write(REG_SAMPLE, 32'h7362_5140, OKAY, "SAMPLE");
+    op_write(REG_CELL, 32'h0310_0151, OKAY, "CELL");
+    op_write(REG_DBG_ADDR, 32'h0000_03B7, OKAY, "DBG_ADDR");
+    op_read(REG_LANES, OKAY, 1'b1, 32'h2, '1, "LANES after the other writes");
+    op_read(REG_SCALE, OKAY, 1'b1, 32'h00A0_000C, '1, "SCALE read back");
+    op_read(REG_SAMPLE, OKAY, 1'b1, 32'h7362_5140, '1, "SAMPLE read back");
+    op_read(REG_CELL, OKAY, 1'b1, 32'h0310_0151, '1, "CELL read back");
+    op_read(REG_DBG_ADDR, OKAY, 1'b1, 32'h0000_03B7, '1, "DBG_ADDR read back");
+    op_write(REG_CELL, cfg_cell, OKAY, "CELL restored");
+    op_write(REG_SAMPLE, cfg_sample, OKAY, "SAMPLE restored");
+    op_write(REG_SCALE, cfg_scale, OKAY, "SCALE restored");
+    op_write(REG_LANES, cfg_lanes, OKAY, "LANES restored");
     ahb_run();
 
     // invalid configurations are refused at START
