@@ -278,44 +278,49 @@ Size and lane count
 ===================
 
 The plan estimated 9,000 cells per lane and 23,000 for the rest of the
-engine. The first synthesis of the complete RTL (run ``r04`` in ``runs/``)
-measured far more, almost all of it in the arithmetic that the bit-exact
-numerics and the line rate require:
+engine. The first synthesis of the complete RTL in the project's flow (runs
+``r05`` and ``r06`` in ``runs/``) measured far more, almost all of it in the
+arithmetic that the bit-exact numerics and the line rate require:
 
-==========================  ===========  ==========================================
-Block                       Cells        Main cost
-==========================  ===========  ==========================================
-``csi_lane``                25,449       G double buffer (1,024 flops), exact 17-bit
-                                         Gram matrix on four squarers, determinant
-``csi_canc``                about 33,000 MRC and reconstruction at one RE per cycle,
-                                         four base and four accumulator multipliers
-``csi_whiten``              about 20,000 one shared complex multiply-accumulate, G and
-                                         channel storage, two factor banks
-rest of ``csi_engine``      about 29,000 regenerator, estimator, report, control,
-                                         port registers and SRAM wrappers
-==========================  ===========  ==========================================
+==========================  =========  ============================================
+Block                       Cells      Main cost
+==========================  =========  ============================================
+``csi_lane``                25,449     G double buffer (1,024 flops), exact 17-bit
+                                       Gram matrix on four squarers, determinant
+``csi_canc``                39,945     MRC and reconstruction at one RE per cycle,
+                                       four base and four accumulator multipliers
+``csi_whiten``              21,814     one shared complex multiply-accumulate, G
+                                       and channel storage, two factor banks
+``csi_report``              6,875      48 subband sums, merge, CQI
+``csi_nest``, ``csi_regen`` 5,835      despread and read-modify-write, Gold
+                                       sequence and tags
+rest of ``csi_engine``      7,986      registers and crossings, sequencer, channel
+                                       queue, SRAM wrappers, port registers
+==========================  =========  ============================================
 
-The engine's own netlist is 82,132 cells with three lanes as macros, so the
-total over all levels is about 82,000 + 25,500 N_LANES. Every allowed lane
-count lies far above the planned 50,000 cells, and two lanes come nearest,
-so ``N_LANES`` is 2. Two lanes take ceil(32 / 2) x 8 = 128 cycles per RB,
-which keeps the throughput limit (about 13,200 cycles a report, times two
-lanes, against 28,800). The engine netlist also exceeds the 46,000-cell
-ceiling of the engine limits and its 1.5 times allowance for synthesis, and
-the lane exceeds its 18,000-cell ceiling. Both stand as open items in
-``signoff/pending``. The next reductions are named in the unit chapters
-(narrower carry-save trees in the whitening multiplier, Gram matrix of the
-lane from G^H G once per RB, shorter delay lines in the canceller), and each
-needs a change of the numerics and the same review as the plan.
+The lane figure is after scan replacement, the engine figures are the
+synthesized netlist of the current RTL (82,455 cells, lanes as macros).
+The total over all levels is therefore about 82,500 + 25,500 N_LANES. Every
+allowed lane count lies far above the planned 50,000 cells, and two lanes
+come nearest, so ``N_LANES`` is 2. Two lanes take ceil(32 / 2) x 8 = 128
+cycles per RB, which keeps the throughput limit (12,830 cycles a report,
+times two lanes, against 28,800). The engine netlist also exceeds the
+46,000-cell ceiling of the engine limits and its 1.5 times allowance for
+synthesis, and the lane exceeds its 18,000-cell ceiling. Both stand as open
+items in ``signoff/pending``. The next reductions are named in the unit
+chapters (narrower carry-save trees in the whitening multiplier, the lane's
+Gram matrix from G^H G once per RB, shorter delay lines in the canceller),
+and each needs a change of the numerics and the same review as the plan.
 
 Throughput
 ==========
 
 The workload run of the engine testbench measures ``report_cycles``, the
 core cycles from the last accepted sample RE to the last report beat with
-``rpt_ready`` and ``ch_valid`` held high and every lane enabled. With three
-lanes it measured 8,830 cycles (26,490 lane-cycles against the limit of
-28,800). The figure for two lanes is in the README.
+``rpt_ready`` and ``ch_valid`` held high and every lane enabled. With two
+lanes it measures 12,830 cycles, 25,660 lane-cycles against the limit of
+28,800 (sign-off bench run of the workload). An earlier run with three
+lanes measured 8,830 cycles.
 
 Floorplan and clocking
 ======================

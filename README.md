@@ -30,7 +30,7 @@ run, and both levels are over their cell ceilings (see below).
 | Idle power, idle lane power | <= 12% of full load | not measured | |
 | Flops behind clock gates | >= 92% | not measured | |
 | Cells | about 50,000 over all levels | lane 25,449; engine 82,685 (after scan); total 133,583 | r05, r06 |
-| Engine cell ceiling (locked) | 46,000, synthesis at most 69,000 | 82,704 synthesized: over | r06 |
+| Engine cell ceiling (locked) | 46,000, synthesis at most 69,000 | 82,455 synthesized: over | synthesis of the RTL at 5f6ba9e |
 | Lane cell ceiling (locked) | 18,000, synthesis at most 27,000 | 25,449: over the ceiling, within the allowance | r05 |
 | Throughput | report_cycles x lanes <= 28,800 | 12,830 x 2 = 25,660 | bench workload |
 | Testbench | sign-off bench at both levels | pass: 9 engine runs, 4 lane runs | sign-off bench |
