@@ -2,7 +2,8 @@
 Runs
 ====
 
-Every flow run that decided something, in order. Slack is at the slow
+Every flow run that decided something, in order. r05 ran the RTL of commit
+42ace73 and r06 that of f5e3ecd. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold
 at the fast corner, both with ideal clocks until a clock tree exists.
 Overflow and DRC count stay empty until global and detailed routing run.

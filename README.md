@@ -18,23 +18,23 @@ run, and both levels are over their cell ceilings (see below).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV, placed | 904.2 ps, WNS >= -45 ps | lane +81 ps worst slack, WNS 0; engine +0.3 ps worst slack, WNS 0 | r05, r06 |
-| Fabric clock | 2.5 ns | +745.3 ps worst slack | r06 |
-| Hold at FF | >= 0 after the tree | not judged: no clock tree yet (lane -9.9 ps ideal) | r05 |
-| Modes | func and 100 MHz shift | both SDCs pass sign-off's sdc, constrained and exceptions checks on the placed lane | early run |
-| Port budgets | 410, 450 ps; AHB 1.25 / 1.1 ns | in the SDC, sign-off sdc check passes | early run |
-| Outline, starting utilization | about 1.5:1 at 54% | engine 299.65 x 200.07 um core at 54.0% | r06 |
-| Layers | signals M1 to M7, power M8 and M9 | held by `scripts/check_floorplan.py` | r06 |
+| Core clock, setup at SS with OCV, placed | 904.2 ps, WNS >= -45 ps | lane +81 ps worst slack, WNS 0; engine +0.3 ps worst slack, WNS 0 | r05 at 42ace73, r06 at f5e3ecd |
+| Fabric clock | 2.5 ns | +745.3 ps worst slack | r06 at f5e3ecd |
+| Hold at FF | >= 0 after the tree | not judged: no clock tree yet (lane -9.9 ps ideal) | r05 at 42ace73 |
+| Modes | func and 100 MHz shift | both SDCs pass sign-off's sdc, constrained and exceptions checks on the placed lane and the engine's global placement | sign-off early runs at 63f9d2c |
+| Port budgets | 410, 450 ps; AHB 1.25 / 1.1 ns | in the SDC, sign-off sdc check passes | sign-off early runs at 63f9d2c |
+| Outline, starting utilization | about 1.5:1 at 54% | engine 299.65 x 200.07 um core at 54.0% | r06 at f5e3ecd |
+| Layers | signals M1 to M7, power M8 and M9 | held by `scripts/check_floorplan.py` | r06 at f5e3ecd |
 | Static IR drop | 3% (engine 2.5%, lane 0.5%) | not measured | |
-| SLVT share | <= 35% of cells | lane 27.8%; engine 27.3% | r05, r06 |
+| SLVT share | <= 35% of cells | lane 27.8%; engine 27.3% | r05 at 42ace73, r06 at f5e3ecd |
 | Idle power, idle lane power | <= 12% of full load | not measured | |
 | Flops behind clock gates | >= 92% | not measured | |
-| Cells | about 50,000 over all levels | lane 25,449; engine 82,685 (after scan); total 133,583 | r05, r06 |
+| Cells | about 50,000 over all levels | lane 25,449; engine 82,685 (after scan); total 133,583 | r05 at 42ace73, r06 at f5e3ecd |
 | Engine cell ceiling (locked) | 46,000, synthesis at most 69,000 | 82,455 synthesized: over | synthesis of the RTL at 5f6ba9e |
-| Lane cell ceiling (locked) | 18,000, synthesis at most 27,000 | 25,449: over the ceiling, within the allowance | r05 |
-| Throughput | report_cycles x lanes <= 28,800 | 12,830 x 2 = 25,660 | bench workload |
-| Testbench | sign-off bench at both levels | pass: 9 engine runs, 4 lane runs | sign-off bench |
-| Mutants | 85% and 70% | lane pass (one control survivor, see `doc/verification.rst`); engine pass (three survivors listed in `doc/verification.rst`) | sign-off mutants |
+| Lane cell ceiling (locked) | 18,000, synthesis at most 27,000 | 25,449: over the ceiling, within the allowance | r05 at 42ace73 |
+| Throughput | report_cycles x lanes <= 28,800 | 12,830 x 2 = 25,660 | sign-off bench at 63f9d2c |
+| Testbench | sign-off bench at both levels | pass: 9 engine runs, 4 lane runs | sign-off bench at 63f9d2c |
+| Mutants | 85% and 70% | lane pass (one control survivor, see `doc/verification.rst`); engine pass (three survivors listed in `doc/verification.rst`) | sign-off mutants at c8ec178 |
 
 Runs are described in `runs/`. Open items stand in `signoff/pending`.
 
