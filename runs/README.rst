@@ -3,7 +3,7 @@ Runs
 ====
 
 Every flow run that decided something, in order. r05 ran the RTL of commit
-42ace73 and r06 that of f5e3ecd. Slack is at the slow
+42ace73, r06 that of f5e3ecd and r07 a fresh clone of aaf10db. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold
 at the fast corner, both with ideal clocks until a clock tree exists.
 Overflow and DRC count stay empty until global and detailed routing run.
@@ -19,11 +19,12 @@ r03    csi_engine  global place      stopped                                    
 r04    csi_engine  global place      stopped                                                          ``r03_engine_unconstrained.rst``
 r05    csi_lane    placement         0        0          -9.9                        3,775 (60%)      ``r05_lane_compress.rst``
 r06    csi_engine  placement         0        0          -12.1                       32,722 (55%)     ``r06_engine_placed.rst``
+r07    csi_engine  placement         0        0          -12.1                       32,676 (55%)     ``r06_engine_placed.rst``
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening
 unit, the canceller and the lane are in ``unit_trial_synthesis.rst``.
 
-``csi_engine_place.png`` is the placed engine of r06 and
+``csi_engine_place.png`` is the placed engine of r07 and
 ``csi_lane_place.png`` the placed lane of r05, both written by
 ``make runs/LEVEL_place.png``.

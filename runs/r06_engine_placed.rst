@@ -1,6 +1,6 @@
-=====================================
-r06: engine placed with two lanes
-=====================================
+==========================================
+r06 and r07: engine placed with two lanes
+==========================================
 
 The first engine run through detailed placement in the project's own flow,
 with ``N_LANES`` = 2, the third canceller, the reworked whitening unit and
@@ -39,8 +39,26 @@ The picture (``csi_engine_place.png``) shows the logic crowded north-west
 of the middle, between the estimator pair and the sample pair, with room
 left south of the covariance SRAMs and along the east side of the lanes.
 
-What was not checked: the run used the RTL before the report sums fix of
-commit 5f6ba9e, which changes one decoder in ``csi_report_sums`` and no
-timing path of note; the same flow on the fixed RTL is the next run. No
+r06 used the RTL before the report sums fix of commit 5f6ba9e, which
+changes one decoder in ``csi_report_sums``. r07 repeated the flow on the
+fixed RTL from a fresh clone, after the rehearsal of CI had built it
+through global placement:
+
+=====================================  ============  ============
+Figure                                 r06           r07
+=====================================  ============  ============
+Cells after synthesis                  82,704        82,455
+Cells after scan replacement           82,685        82,436
+Worst setup slack, ``clk``             +0.3 ps       +1.3 ps
+Worst setup slack, ``hclk``            +745.3 ps     +775.0 ps
+Worst slack on crossings and resets    +292.7 ps     +318.9 ps
+Hold at FF, ideal clocks               -12.1 ps      -12.1 ps
+SLVT share                             27.3%         27.1%
+Placed cells (repair included)         82,162        81,690
+=====================================  ============  ============
+
+The worst core-clock path of r07 again starts at ``canc/base_step``.
+
+What was not checked: No
 clock tree, routing or sign-off timing has been run, so the slack has no
 parasitics from real wires beyond placement estimates.
