@@ -173,9 +173,9 @@ Second review
      - The power offset is applied to a CRS estimate that already contains
        it, so at -6 dB 75% of a noise-free CRS remains after cancellation.
      - high
-     - The offset p is the CRS-to-data amplitude ratio. The data layer uses
-       the estimate scaled by 1/p, and the CRS is rebuilt from that and the
-       regenerated p times QPSK, so p cancels.
+     - The offset p is the CRS-to-data amplitude ratio. The CRS is rebuilt
+       as the estimate times the sign pattern over 8, which already carries
+       p, and p enters only once, as the data-layer gain in the canceller.
      - model tests at every PA, ``crs_samples``
      - closed: model tests and ``crs_samples`` pass
    * - 17
