@@ -8,10 +8,10 @@ export TMPDIR := /tmp
 export FLOW_HOME
 
 LEVELS := csi_lane csi_engine
-STAGES := floorplan pdn gpl place
+STAGES := floorplan pdn gpl place cts grt route
 
 .PHONY: all $(foreach level,$(LEVELS),$(addsuffix -$(level),synth $(STAGES) check)) \
-	views-csi_lane ci-flow flow cts route final FORCE
+	$(foreach level,$(LEVELS),final-$(level) gds-$(level)) views-csi_lane ci-flow flow FORCE
 all: flow
 
 # Libraries and views
@@ -24,11 +24,14 @@ SLOW_CELL_LIBS := $(foreach vt,$(VTS),$(patsubst %,$(LIB_DIR)/asap7sc7p5t_%,$(su
 FAST_CELL_LIBS := $(foreach vt,$(VTS),$(patsubst %,$(LIB_DIR)/asap7sc7p5t_%,$(subst %,$(vt)VT_FF_nldm,$(CELL_LIB_STEMS))))
 TYPICAL_CELL_LIBS := $(foreach vt,$(VTS),$(patsubst %,$(LIB_DIR)/asap7sc7p5t_%,$(subst %,$(vt)VT_TT_nldm,$(CELL_LIB_STEMS))))
 CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
 SRAMS := fakeram_256x128 fakeram7_128x64 fakeram_256x64
 SRAM_LIBS := $(foreach ram,$(SRAMS),$(LIB_DIR)/$(ram).lib)
 SRAM_LEFS := $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef)
-LANE_VIEWS := build/csi_lane/csi_lane.lef build/csi_lane/csi_lane_slow.lib build/csi_lane/csi_lane_fast.lib \
-	build/csi_lane/csi_lane_typical.lib
+LANE_LEF := build/csi_lane/csi_lane.lef
+LANE_LIBS := build/csi_lane/csi_lane_slow.lib build/csi_lane/csi_lane_fast.lib build/csi_lane/csi_lane_typical.lib
+LANE_VIEWS := $(LANE_LEF) $(LANE_LIBS)
 
 csi_lane_SLOW_LIBS := $(SLOW_CELL_LIBS)
 csi_lane_FAST_LIBS := $(FAST_CELL_LIBS)
@@ -45,11 +48,18 @@ csi_lane_RTL = $(sort $(wildcard rtl/csi_lane*.sv)) rtl/csi_cg.sv
 csi_engine_RTL = $(sort $(wildcard rtl/*.sv))
 synth_INPUTS = $($*_RTL) flow/$*/config.mk flow/scripts/synth.tcl constraints/$*.sdc
 floorplan_INPUTS = build/$*/synth.digest flow/scripts/load.tcl flow/scripts/floorplan.tcl \
-	flow/scripts/scan.tcl flow/$*/floorplan.tcl constraints/$*.sdc $(if $(filter csi_engine,$*),$(LANE_VIEWS))
+	flow/scripts/scan.tcl flow/$*/floorplan.tcl constraints/$*.sdc $(if $(filter csi_engine,$*),$(LANE_LEF))
 pdn_INPUTS = build/$*/floorplan.digest flow/scripts/pdn.tcl flow/$*/pdn.tcl
 gpl_INPUTS = build/$*/pdn.digest flow/scripts/gpl.tcl
-place_INPUTS = build/$*/gpl.digest flow/scripts/place.tcl
-views_INPUTS = build/csi_lane/place.digest flow/scripts/views.tcl constraints/csi_lane.sdc
+place_INPUTS = build/$*/gpl.digest flow/scripts/place.tcl flow/scripts/stitch.tcl \
+	$(if $(filter csi_engine,$*),build/csi_lane/scan_chains.json)
+cts_INPUTS = build/$*/place.digest flow/scripts/cts.tcl flow/scripts/clock_report.tcl \
+	$(if $(filter csi_engine,$*),$(LANE_LIBS) build/csi_lane/clock.txt)
+grt_INPUTS = build/$*/cts.digest flow/scripts/grt.tcl
+route_INPUTS = build/$*/grt.digest flow/scripts/drt.tcl
+final_INPUTS = build/$*/route.digest flow/scripts/final.tcl flow/scripts/clock_report.tcl
+gds_INPUTS = build/$*/final.digest $(if $(filter csi_engine,$*),build/csi_lane/final.gds)
+views_INPUTS = build/csi_lane/final.digest flow/scripts/views.tcl constraints/csi_lane.sdc
 
 define digest
 	@mkdir -p $(@D)
@@ -61,6 +71,7 @@ endef
 define openroad_stage
 	@echo "openroad $(1) $*"
 	@DESIGN=$* OUT=build/$* \
+	LANE_SCAN_CHAINS=build/csi_lane/scan_chains.json LANE_CLOCK=build/csi_lane/clock.txt \
 	SLOW_LIBS="$($*_SLOW_LIBS)" FAST_LIBS="$($*_FAST_LIBS)" CELL_LEFS="$($*_LEFS)" \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/$(1).tcl \
 		> build/$*/$(1).log 2>&1 || (tail -5 build/$*/$(1).log; false)
@@ -84,37 +95,57 @@ build/%/synth.v: build/%/synth.digest
 	cp build/$*/orfs/reports/asap7/$*/base/synth_stat.txt build/$*/synth_stat.txt
 	@awk '/design hierarchy/ { total = 1 } total && /cells$$/ { print "synth: " $$1 " cells, " $$2 " um2"; exit }' build/$*/synth_stat.txt
 
-build/%/floorplan.digest: build/%/synth.v FORCE
-	$(call digest,floorplan)
+# Openroad stages in order: each stage's digest, then its database
+# STAGE_before is the output that the stage reads, STAGE_script its Tcl
+# file and STAGE_summary the log lines that make prints afterwards.
+floorplan_before := synth.v
+pdn_before := floorplan.odb
+gpl_before := pdn.odb
+place_before := gpl.odb
+cts_before := place.odb
+grt_before := cts.odb
+route_before := grt.odb
+final_before := route.odb
+route_script := drt
+floorplan_summary := ^(cells|area|core|scan)
+place_summary := ^(tns|wns|worst slack|Design area|vt:)
+cts_summary := ^(cts:|clock:|macro clock:|tns|wns|worst slack|Design area)
+grt_summary := ^(tns|wns|worst slack|Design area)
+route_summary := Number of violations
+final_summary := ^(clock:|tns|wns|worst slack|Design area)
 
-build/csi_engine/floorplan.digest: $(LANE_VIEWS)
+define stage_rules
+build/%/$(1).digest: build/%/$($(1)_before) FORCE
+	$$(call digest,$(1))
 
-build/%/floorplan.odb: build/%/floorplan.digest
-	$(call openroad_stage,floorplan)
-	@grep -E "^(cells|area|core|scan)" build/$*/floorplan.log
+build/%/$(1).odb: build/%/$(1).digest
+	$$(call openroad_stage,$(or $($(1)_script),$(1)))
+	$(if $($(1)_summary),@grep -E "$($(1)_summary)" build/$$*/$(or $($(1)_script),$(1)).log | tail -12)
+endef
+$(foreach stage,$(STAGES) final,$(eval $(call stage_rules,$(stage))))
 
-build/%/pdn.digest: build/%/floorplan.odb FORCE
-	$(call digest,pdn)
+build/csi_engine/floorplan.digest: $(LANE_LEF)
+build/csi_engine/place.digest: build/csi_lane/place.odb
+build/csi_engine/cts.digest: $(LANE_LIBS) build/csi_lane/cts.odb
 
-build/%/pdn.odb: build/%/pdn.digest
-	$(call openroad_stage,pdn)
+# GDS by KLayout from the final DEF, cells and macros merged
+build/%/gds.digest: build/%/final.odb FORCE
+	$(call digest,gds)
 
-build/%/gpl.digest: build/%/pdn.odb FORCE
-	$(call digest,gpl)
-
-build/%/gpl.odb: build/%/gpl.digest
-	$(call openroad_stage,gpl)
-
-build/%/place.digest: build/%/gpl.odb FORCE
-	$(call digest,place)
-
-build/%/place.odb: build/%/place.digest
-	$(call openroad_stage,place)
-	@grep -E "^(tns|wns|worst slack|Design area|vt:)" build/$*/place.log
+build/%/final.gds: build/%/gds.digest
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output build/$*/klayout.lyt \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $($*_LEFS) \
+		--reference-dir $(CURDIR)/build/$* > build/$*/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=$(CURDIR)/build/$*/final.def \
+		-rd in_files="$(CELL_GDS) $(if $(filter csi_engine,$*),build/csi_lane/final.gds)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=build/$*/klayout.lyt \
+		-rd layer_map='' \
+		-r $(FLOW_HOME)/util/def2stream.py >> build/$*/gds.log 2>&1 || (tail -20 build/$*/gds.log; false)
 
 # Lane views, one session per corner
 # The typical view is for sign-off, which times the top at every corner.
-build/csi_lane/views.digest: build/csi_lane/place.odb FORCE
+build/csi_lane/views.digest: build/csi_lane/final.odb FORCE
 	$(call digest,views)
 
 $(LANE_VIEWS) &: build/csi_lane/views.digest
@@ -128,6 +159,8 @@ $(LANE_VIEWS) &: build/csi_lane/views.digest
 
 # Level targets
 $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(eval final-$(level): build/$(level)/final.odb))
+$(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage).odb)))
 views-csi_lane: $(LANE_VIEWS)
 
@@ -168,9 +201,36 @@ early: build/csi_lane/place.odb build/csi_engine/gpl.odb
 
 ci: model bench ci-flow early
 
-# Later stages
-cts route final:
-	@echo "$@: not in this flow yet" >&2; false
+# Full sign-off of both levels from the committed files, then the project's
+# own checks of what sign-off does not measure. Every step runs; the target
+# fails at the end if any of them failed.
+SIGNOFF_DIR := build/signoff
+OWN_CHECKS := \
+	"python3 scripts/scan_shift.py --level csi_lane --out build/checks/scan_lane" \
+	"python3 scripts/scan_shift.py --level csi_engine --out build/checks/scan_engine" \
+	"sh scripts/xcheck.sh build/checks/xcheck" \
+	"python3 scripts/layout_figures.py" \
+	"sh scripts/flat_sta.sh" \
+	"python3 scripts/idle_power.py --target both --out build/checks/power"
+
+.PHONY: signoff signoff-runs own-checks
+signoff: signoff-runs own-checks
+
+signoff-runs: build/csi_lane/final.gds build/csi_engine/final.gds
+	@failed=0; \
+	for level in csi_lane csi_engine; do \
+		signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level > build/$$level/signoff.log 2>&1 || failed=1; \
+		tail -1 build/$$level/signoff.log; \
+	done; \
+	exit $$failed
+
+own-checks: build/csi_lane/final.odb build/csi_engine/final.odb
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		$$check || { echo "FAILED: $$check"; failed=1; }; \
+	done; \
+	exit $$failed
 
 FORCE:
 

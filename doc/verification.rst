@@ -294,6 +294,125 @@ Two earlier survivors led to bench changes: the lane's early-load run
 (columns of the next RB sent during the current RB) and the register
 read-back in ``errors``.
 
+Coverage
+========
+
+Line and branch coverage is judged by sign-off's own coverage check, and
+the project has no script of its own for it. That check is not yet part of
+``make ci`` and has not been run at commit 5f53337, so no figure is given
+here.
+
+Four-state reset check
+======================
+
+Sign-off's gate-level runs start every flop from all ones or from random
+values, so they never show an X that a missing reset leaves behind. We
+look for that in Icarus Verilog 13, where every flop, latch and SRAM word
+starts as X.
+Icarus cannot elaborate our RTL, because it rejects the array parameters
+``X2_ROWS`` in ``csi_regen`` and ``THRESHOLD`` in ``csi_report_cqi``. The
+check therefore runs on the synthesized netlists ``build/csi_engine/synth.v``
+and ``build/csi_lane/synth.v`` (both lanes), with the kit's cell models, the
+kit's fakeram models and ``tb/models/fakeram7_128x64.v``.
+
+``scripts/xcheck.sh`` writes run-time copies of the models and netlists into
+its output folder. LVT and SLVT cells are renamed to the RVT models, since
+the kit ships no others. The flop models get a 10 ps clock-to-output delay,
+because the clock gates put the gated clocks a few delta cycles behind
+``clk`` and a zero-delay flop would race the flops behind them. The fakeram
+copies write the word instead of ORing it into the old one.
+
+Sequence
+--------
+
+``tb/csi_engine_xcheck_tb.sv`` runs four steps, each followed by 300
+``clk`` cycles of traffic with STATUS and DROPPED read in a loop. The RE and
+serving streams send random data, restart with a marked first beat after
+each START and each reset, and keep sending through the resets that come in
+mid-report. ``rpt_ready`` is random.
+
+========================  ==========================  ================================================
+Step                      Reset                       Around it
+========================  ==========================  ================================================
+Both resets at power-up   ``rst_n`` and ``hresetn``   A CELL read whose address phase is in the first
+                          low for 40 ``clk`` cycles   ``hclk`` cycle after ``hresetn`` rises, every
+                          from time 0                 register read, START
+Core reset alone          ``rst_n`` low for 30        STATUS, START and a DBG_DATA0 read during the
+                          ``clk`` cycles in           reset. Then every register read, two debug reads
+                          mid-report                  while idle and a new START
+Fabric reset alone        ``hresetn`` low for 8       A DBG_ADDR write in the first cycle after it
+                          ``hclk`` cycles while the   rises, every register read, START and a
+                          report runs                 DBG_DATA0 read while busy
+Both resets               both low for 40 ``clk``     as at power-up
+                          cycles in mid-report
+========================  ==========================  ================================================
+
+Checks
+------
+
+Checking starts when ``rst_n`` rises at power-up and goes on through every
+later reset to the end of the run.
+
+==============================================  ==========================  ===================
+Output                                          Checked                     Rule
+==============================================  ==========================  ===================
+``ch_ready``, ``rpt_valid``, ``rpt_last``,      every rising ``clk`` edge   0 or 1
+``scan_out[6:0]``
+``ahb_hreadyout``, ``ahb_hresp``,               every rising ``hclk`` edge  0 or 1
+``scan_out[7]``
+``ahb_hrdata``                                  every register read that    no X or Z bit
+                                                ends with OKAY
+==============================================  ==========================  ===================
+
+Reads of DBG_DATA0 to DBG_DATA3 are left out of the data check, because
+they return SRAM words that no report has written in this short run, and
+those are X in the models. The run also fails when a transfer is not done
+after 64 ``hclk`` cycles, when STATUS.CORE_RESET is still set after 32
+reads, or after 20 us. It passes only when it ends with ``XCHECK PASS``,
+having checked at least one cycle and one register read.
+
+Running it
+----------
+
+From the repository root, ``sh scripts/xcheck.sh [folder]`` (default
+``build/xcheck``) takes about a minute. ``ENGINE_NETLIST``,
+``LANE_NETLIST`` and ``XCHECK_BENCH`` replace the default inputs. The script
+prints the netlists with the start of their SHA-256, the bench and the
+commit, and it exits non-zero when a tool or an input is missing, when
+``iverilog`` or ``vvp`` fails, or when the last ``XCHECK`` line is not
+``XCHECK PASS``.
+
+Results
+-------
+
+Both netlists were synthesized from the RTL at commit 5f53337 (the synthesis
+digests match the RTL). The two failing runs use a copy of the bench with
+one reset held high from time 0.
+
+=====================================  =====================================================
+Input                                  Result
+=====================================  =====================================================
+``build/csi_engine/synth.v``           PASS: 2,143 ``clk`` and 775 ``hclk`` cycles, 166
+(ef3546e14357),                        register reads, 2 debug reads, STATUS.BUSY set at the
+``build/csi_lane/synth.v``             end of every step
+(1b0d96b421a0)
+Same, ``hresetn`` never asserted       FAIL: 3,852 failures, ``ahb_hreadyout`` and
+                                       ``ahb_hresp`` X from the first checked cycle
+Same, ``rst_n`` never asserted         FAIL: 2,848 failures, ``ch_ready``,
+                                       ``rpt_valid`` and ``rpt_last`` X, and STATUS X
+                                       through the core crossings
+=====================================  =====================================================
+
+Not covered by this check:
+
+* ``rpt_data`` and the data of debug reads.
+* Scan (``test_mode`` and ``scan_en`` are held low).
+* The placed and final netlists, with scan flops, fill and tap cells. The
+  script has been run on the synthesized netlists only.
+* A power-up with one reset alone, since the domain that is never reset has
+  no defined state.
+* Timing. Apart from the flop delay the run has zero delay.
+
 What is not checked
 ===================
 

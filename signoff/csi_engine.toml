@@ -5,7 +5,7 @@ patience = 4
 
 [files]
 synth = "build/csi_engine/synth.v"
-odb = "build/csi_engine/place.odb"
+odb = "build/csi_engine/final.odb"
 gds = "build/csi_engine/final.gds"
 
 [[mode]]

@@ -4,7 +4,7 @@ design = "designs/csi_lane.json"
 
 [files]
 synth = "build/csi_lane/synth.v"
-odb = "build/csi_lane/place.odb"
+odb = "build/csi_lane/final.odb"
 gds = "build/csi_lane/final.gds"
 
 # Lane port budgets: every lane port is registered on both sides of the

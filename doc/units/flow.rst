@@ -6,9 +6,9 @@ The engine is built in two levels. The scoring lane ``csi_lane`` is
 hardened once and placed ``N_LANES`` times in ``csi_engine`` as a macro,
 next to the nine SRAMs. Each level goes through the same stages: synthesis
 in OpenROAD-flow-scripts with our own Yosys script, then our own openroad
-stages for floorplan, power grid, global placement and detailed placement.
-The lane's LEF abstract and Liberty views are written from its placed
-database before the engine floorplan starts.
+stages from floorplan to the final database, and a GDS merged by KLayout.
+The lane's LEF abstract and Liberty views are written from its routed and
+extracted database before the engine's clock tree is built.
 
 Stages
 ======
@@ -20,22 +20,36 @@ digest file. A stage reruns only when its digest changes, so editing the
 power grid script reruns the grid and placement but not synthesis or the
 floorplan.
 
-==========  ==============================  ===================  =============================================
-Stage       Scripts                         Output               Work
-==========  ==============================  ===================  =============================================
-synth       ``flow/scripts/synth.tcl``      ``synth.v``          Yosys through ORFS, fine clock gates
-floorplan   ``flow/scripts/floorplan.tcl``  ``floorplan.odb``    scan flops, outline, macros, pins, well taps
-pdn         ``flow/scripts/pdn.tcl``        ``pdn.odb``          power grid, supply connectivity check
-gpl         ``flow/scripts/gpl.tcl``        ``gpl.odb``          constraint check, global placement, pins
-place       ``flow/scripts/place.tcl``      ``place.odb``        repair, legal placement, timing reports
-views       ``flow/scripts/views.tcl``      lane LEF, Liberty    lane only, one corner per session
-==========  ==============================  ===================  =============================================
+==========  ==================================  ===================  =============================================
+Stage       Scripts                             Output               Work
+==========  ==================================  ===================  =============================================
+synth       ``flow/scripts/synth.tcl``          ``synth.v``          Yosys through ORFS, fine clock gates
+floorplan   ``flow/scripts/floorplan.tcl``      ``floorplan.odb``    scan flops, outline, macros, pins, well taps
+pdn         ``flow/scripts/pdn.tcl``            ``pdn.odb``          power grid, supply connectivity check
+gpl         ``flow/scripts/gpl.tcl``            ``gpl.odb``          constraint check, global placement, pins
+place       ``flow/scripts/place.tcl``,         ``place.odb``,       scan stitching, repair, legal placement
+            ``stitch.tcl``                      ``scan_chains.json``
+cts         ``flow/scripts/cts.tcl``,           ``cts.odb``,         root gates, tree, macro clock pins, repair
+            ``clock_report.tcl``                ``clock.txt``
+grt         ``flow/scripts/grt.tcl``            ``grt.odb``          global route, repair on routed parasitics
+route       ``flow/scripts/drt.tcl``            ``route.odb``        detailed route, fill
+final       ``flow/scripts/final.tcl``          ``final.odb``,       DEF, netlist, extraction, timing reports
+                                                ``final.spef``
+gds         KLayout ``def2stream.py``           ``final.gds``        cells, SRAM stubs and lane GDS merged
+views       ``flow/scripts/views.tcl``          lane LEF, Liberty    lane only, one corner per session
+==========  ==================================  ===================  =============================================
 
 The level's own floorplan and grid live in ``flow/<level>/floorplan.tcl``
-and ``flow/<level>/pdn.tcl``. ``make ci-flow`` runs the lane through its
-views and the engine through global placement, then
-``scripts/check_floorplan.py`` on both. The targets ``cts``, ``route`` and
-``final`` are reserved for the later stages and fail until they exist.
+and ``flow/<level>/pdn.tcl``. ``make gds-csi_engine`` builds everything
+down to the engine's GDS, the lane first. ``make ci-flow`` runs the lane
+through placement and the engine through global placement, then
+``scripts/check_floorplan.py`` on both.
+
+The engine's floorplan depends on the lane's LEF, its placement on the
+lane's scan chains, and its clock tree on the lane's Liberty views and
+measured insertion delay, each by content. The lane's pins and outline are
+fixed at its global placement, so a change in the lane's routing reruns the
+engine only from its clock tree on.
 
 Synthesis
 ---------
@@ -61,8 +75,20 @@ Scan
 The floorplan stage replaces every ``DFFHQNxN`` with ``SDFHxN`` of the
 same Vt, joins SE to ``scan_en`` and loops SI to the flop's own QN. The
 loop gives every scan input a driver and a realistic load until the chains
-are stitched by location after global placement. ``SDFHx1`` has only QN, so
-the chains will invert at every stage.
+are stitched. ``SDFHx1`` has only QN, so the chains invert at every stage.
+
+``stitch.tcl`` runs at the start of the place stage, on the global
+placement. It traces each scan flop's clock back through buffers and clock
+gates to its port. The lane has two chains on ``clk``. The engine has eight:
+0 to 6 on ``clk`` and 7 on ``hclk``, so no chain mixes domains and no lockup
+latch is needed. Each lane chain joins one engine ``clk`` chain as a segment
+at its start, from ``scan_in`` of the lane to its ``scan_out``. The flops of
+one clock are cut into vertical stripes, one per chain, sized so that the
+chains come out even with the lane segments counted. Within a stripe the
+chain snakes through 10 um bands from south to north. A chain never ends on
+a synchronizer flop, whose first stage would otherwise drive a scan output.
+The order goes to ``scan_chains.json``, which the scan shift simulation
+reads.
 
 Floorplan
 =========
@@ -154,19 +180,35 @@ Clocking
 ========
 
 ``clk`` enters on the south edge and ``hclk`` on the north edge. The root
-clock gates (``csi_cg``, one per unit and one per lane) are in the RTL. The
-tree is not built in this flow yet, and the following rules are for that
-stage:
+clock gates (``csi_cg``, one per unit and one per lane) are in the RTL, and
+synthesis adds fine gates below them. The cts stage works in this order:
 
-* The root gates and their enable flops go on an early branch near the
-  clock entry, so the enable path keeps almost a full period.
-* The SRAM clock pins are taken off the macro tree and clocked 50 to 100 ps
-  ahead of the flops that drive them, which covers their 50 ps hold.
-* The lane's own insertion delay is measured after its tree and given to
-  the engine tree, so the lane flops and the engine's boundary flops see
-  the same clock.
-* The constraints are read again after the tree, so that the port budgets
-  count from the mean clock arrival.
+1. The unit clock gates of the RTL (``cg_regen``, ``cg_nest``, ``cg_canc``,
+   ``cg_whiten``, ``cg_report`` and one ``cg_lane`` per lane) hang straight
+   on ``clk``. They are moved next to the clock pin and legalized, so each
+   unit's tree starts at the root and the gate's own clock arrives early.
+   Their enables are timed against that early clock. Fine gates stay with
+   their registers. The lane has no unit gate.
+2. The clock pins of the SRAMs and lanes are disconnected, so the tree
+   builder balances the registers alone. Otherwise it puts the macros on a
+   separate macro tree with its own arrival.
+3. ``clock_tree_synthesis`` builds the tree with SLVT ``BUFx4`` to
+   ``BUFx12`` and sink clustering. Clock wires are estimated on M5 (19
+   ohm/um) instead of the platform's average of 51 ohm/um.
+4. Each macro clock pin is hung on the tree net whose arrival comes
+   closest to its target. For a lane the target is the mean register
+   arrival less the lane's own insertion delay, read from the lane's
+   ``clock.txt``, so the lane registers and the engine registers see the
+   same edge. For an SRAM it is 60 ps ahead of the registers, which helps
+   its 50 ps input hold and gives the read path that time.
+5. The constraints are read again with ``::clock_tree_built`` set, so that
+   the port budgets count from the mean clock arrival of the tree.
+6. Setup is repaired, then hold with a 10 ps margin, because flat timing
+   reads a block's hold a few ps worse than the block alone.
+
+``clock_report.tcl`` writes the insertion delay and skew at the level's
+own register clock pins to ``clock.txt`` for each clock: late arrivals at
+the slow corner and early ones at the fast corner. Macro pins are left out.
 
 Power grid
 ==========

@@ -2,6 +2,7 @@
 source flow/scripts/load.tcl
 read_db $out/gpl.odb
 set_dont_use $dont_use
+source flow/scripts/stitch.tcl
 read_sdc constraints/$design.sdc
 source $platform/setRC.tcl
 

@@ -12,15 +12,15 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
-read_db $out/place.odb
+read_db $out/final.odb
 
 # The views mode leaves out the input driver, whose delay the model would
-# otherwise add to every arc.
+# otherwise add to every arc. The arcs take in the lane's own clock tree.
 set csi_mode views
+set ::clock_tree_built 1
 read_sdc constraints/csi_lane.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+set_propagated_clock [all_clocks]
+read_spef $out/final.spef
 
 write_timing_model -scene $corner -library_name csi_lane_$corner $out/csi_lane_$corner.lib
 if {$corner eq "slow"} {
