@@ -206,11 +206,11 @@ ci: model bench ci-flow early
 # fails at the end if any of them failed.
 SIGNOFF_DIR := build/signoff
 OWN_CHECKS := \
-	"python3 scripts/scan_shift.py --level csi_lane --out build/checks/scan_lane" \
-	"python3 scripts/scan_shift.py --level csi_engine --out build/checks/scan_engine" \
+	"python3 scripts/scan_shift.py csi_lane --out build/checks/scan_lane" \
+	"python3 scripts/scan_shift.py csi_engine --out build/checks/scan_engine" \
 	"sh scripts/xcheck.sh build/checks/xcheck" \
 	"python3 scripts/layout_figures.py" \
-	"sh scripts/flat_sta.sh" \
+	"bash scripts/flat_sta.sh build/checks/flat_sta" \
 	"python3 scripts/idle_power.py --target both --out build/checks/power"
 
 .PHONY: signoff signoff-runs own-checks
@@ -219,7 +219,7 @@ signoff: signoff-runs own-checks
 signoff-runs: build/csi_lane/final.gds build/csi_engine/final.gds
 	@failed=0; \
 	for level in csi_lane csi_engine; do \
-		signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level > build/$$level/signoff.log 2>&1 || failed=1; \
+		signoff run signoff/$$level.toml --record --out $(SIGNOFF_DIR)/$$level > build/$$level/signoff.log 2>&1 || failed=1; \
 		tail -1 build/$$level/signoff.log; \
 	done; \
 	exit $$failed

@@ -39,3 +39,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["res_se0[11]", "res_se1[11]"]
+reason = "spectral efficiency is capped at 1422 (5.55 b/s/Hz in Q8), so bit 11 of the 12-bit field is always 0; the field keeps the interface width"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no reset bypass, and its clock gates take scan_en, so test_mode is a port of the common test interface only"

@@ -15,21 +15,37 @@ set_wire_rc -clock -layer M5
 # Macro clock pins leave the tree
 # The builder would put SRAMs and lanes on a macro tree of their own. They
 # are hung on the register tree afterwards at a chosen arrival instead.
+# Where a clock gate clocks nothing but the macro, as a lane's gate does,
+# the gate's own clock pin is taken off and hung later instead. Such a gate
+# is raised to ICGx4 like the unit gates, since it drives a macro's clock
+# pin.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set pin [$inst findITerm clk]
-    lappend macro_pins [list $inst [[$pin getNet] getName]]
-    $pin disconnect
+    set mover [$inst findITerm clk]
+    set net [$mover getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]
+        && [llength [$net getITerms]] == 2} {
+        set gate [$driver getInst]
+        regexp {_ASAP7_75t_\w+$} [[$gate getMaster] getName] flavour
+        $gate swapMaster [[ord::get_db] findMaster ICGx4$flavour]
+        set mover [$gate findITerm CLK]
+        set net [$mover getNet]
+    }
+    lappend macro_pins [list $inst $mover [$net getName]]
+    $mover disconnect
 }
 
 # Root clock gates at the clock entry
 # The unit gates of the RTL (csi_cg instances, cg_*) that hang straight on
 # a clock port are moved next to it, so that each unit's tree starts from
 # the root and the gate's own clock is early. Their enables are timed
-# against that early clock. Fine gates stay with their registers.
+# against that early clock. Fine gates stay with their registers. A unit
+# gate drives a whole unit's tree, and as ICGx1 it gave 122 ps of slew
+# there, so it is raised to ICGx4.
 set moved 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getName] ni {clk hclk}} {
@@ -47,6 +63,8 @@ foreach bterm [$block getBTerms] {
         if {![regexp {(^|[./])cg_\w+/icg$} [$inst getName]]} {
             continue
         }
+        regexp {_ASAP7_75t_\w+$} [[$inst getMaster] getName] flavour
+        $inst swapMaster [[ord::get_db] findMaster ICGx4$flavour]
         $inst setLocation [expr {$x + ($slot % 4) * 2500}] [expr {$y + ($slot / 4) * 1080}]
         incr slot
         incr moved
@@ -68,6 +86,46 @@ estimate_parasitics -placement
 # delay meets the mean register arrival, so lane and engine registers see
 # the same edge. An SRAM is hung about 60 ps ahead of the registers, which
 # helps its 50 ps input hold and gives its long read path that time.
+# A pin moves only within the buffered tree of its own clock gate, so
+# gating is kept. Where the gate clocks nothing but the macro, as for a
+# lane's gate, the gate itself is moved within the tree above it.
+proc buffer_driven {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        return $inst
+    }
+    return ""
+}
+
+proc buffer_tree {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        # dummy loads of the builder drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            lappend nets {*}[buffer_tree $output]
+        }
+    }
+    return $nets
+}
+
+proc net_arrival {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0.0
+    }
+    set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    return [get_property [get_pins $name] arrival_max_rise]
+}
+
 if {[llength $macro_pins] > 0} {
     set lane_insertion 0.0
     if {[info exists ::env(LANE_CLOCK)]} {
@@ -83,41 +141,77 @@ if {[llength $macro_pins] > 0} {
 
     set register_late {}
     foreach pin [sta::all_registers -clock_pins] {
-        lappend register_late [get_property $pin arrival_max_rise]
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk"} {
+            lappend register_late [get_property $pin arrival_max_rise]
+        }
     }
     set register_mean [expr {[tcl::mathop::+ {*}$register_late] / [llength $register_late]}]
 
     foreach entry $macro_pins {
-        lassign $entry inst root_name
+        lassign $entry inst mover source_name
         if {[[$inst getMaster] getName] eq "csi_lane"} {
             set target [expr {$register_mean - $lane_insertion}]
         } else {
             set target [expr {$register_mean - $sram_lead}]
         }
+        set gate_net [$block findNet $source_name]
+        if {$gate_net eq "NULL"} {
+            error "cts: clock net $source_name of [$inst getName] is gone after the tree"
+        }
 
-        # Candidates: the root net and every net that a tree buffer drives
-        set best [$block findNet $root_name]
-        set best_error [expr {abs($target)}]
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK"} {
-                continue
-            }
+        # A moved gate's own delay is measured on the net it came from
+        if {[$mover getInst] ne $inst} {
+            $mover connect $gate_net
+            set gate [$mover getInst]
+            set gate_delay [expr {[net_arrival [[$gate findITerm GCLK] getNet]] - [net_arrival $gate_net]}]
+            set target [expr {$target - $gate_delay}]
+        }
+
+        # Root of the buffered tree that holds the pin's net
+        set root $gate_net
+        while {[set buffer [buffer_driven $root]] ne ""} {
+            set root [[$buffer findITerm A] getNet]
+        }
+
+        # Nearest arrival among the tree nets driven within 40 um of the
+        # pin, else the nearest driver, so that no long clock wire is made
+        set pin_box [$mover getBBox]
+        set best ""
+        set best_error 1e9
+        set nearest ""
+        set nearest_distance 1e12
+        foreach net [buffer_tree $root] {
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            if {$driver eq "NULL"} {
                 continue
             }
-            set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-            set arrival [get_property $pin arrival_max_rise]
-            if {abs($arrival - $target) < $best_error} {
+            set location [[$driver getInst] getLocation]
+            set distance [expr {abs([lindex $location 0] - [$pin_box xMin]) + abs([lindex $location 1] - [$pin_box yMin])}]
+            if {$distance < $nearest_distance} {
+                set nearest $net
+                set nearest_distance $distance
+            }
+            set error [expr {abs([net_arrival $net] - $target)}]
+            if {$distance <= 40000 && $error < $best_error} {
                 set best $net
-                set best_error [expr {abs($arrival - $target)}]
+                set best_error $error
             }
         }
-        [$inst findITerm clk] connect $best
-        puts [format "macro clock: %s on %s, target %.1f ps, off by %.1f ps" \
-            [$inst getName] [$best getName] $target $best_error]
+        if {$best eq ""} {
+            set best $nearest
+            set best_error [expr {abs([net_arrival $best] - $target)}]
+        }
+        $mover disconnect
+        $mover connect $best
+        puts [format "macro clock: %s %s on %s, target %.1f ps, off by %.1f ps" \
+            [$inst getName] [[$mover getInst] getName] [$best getName] $target $best_error]
     }
 }
+
+# Long clock wires left by the hookup get buffers
+estimate_parasitics -placement
+repair_clock_nets
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

@@ -180,14 +180,18 @@ dict for {index chain} $chains {
             lassign $element kind lane lane_chain length
             set inst [$block findInst $lane]
             set scan_pin [$inst findITerm "scan_in\[$lane_chain\]"]
-            lappend emptied [$scan_pin getNet]
+            if {[$scan_pin getNet] ne "NULL"} {
+                lappend emptied [[$scan_pin getNet] getName]
+            }
             $scan_pin disconnect
             $scan_pin connect $net
             set net [output_net $block [$inst findITerm "scan_out\[$lane_chain\]"] "${lane}_scan_out_$lane_chain"]
             lappend cells [json::write string "$lane:$lane_chain"]
         }
     }
-    lappend emptied [$scan_out getNet]
+    if {[$scan_out getNet] ne "NULL"} {
+        lappend emptied [[$scan_out getNet] getName]
+    }
     $scan_out disconnect
     $scan_out connect $net
     lappend record [json::write object \
@@ -199,26 +203,41 @@ dict for {index chain} $chains {
     puts "stitch: chain $index ([lindex $chain_clocks $index]) [llength $cells] elements"
 }
 
-# Tie cells that only fed the old scan outputs and lane scan inputs
-foreach net [lsort -unique $emptied] {
+# Tie cells and buffers that only fed the old scan outputs
+# Synthesis ties each scan output low through a tie cell and buffers. A
+# net left with no sink loses its driver, and the driver's input net is
+# then checked the same way, back to the tie cell.
+proc remove_dangling {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-        continue
+        return
     }
-    set loads 0
-    set ties {}
+    set driver ""
     foreach iterm [$net getITerms] {
-        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            lappend ties [$iterm getInst]
-        } else {
-            incr loads
+        if {[$iterm isInputSignal]} {
+            return
         }
+        set driver [$iterm getInst]
     }
-    if {$loads == 0} {
-        foreach tie $ties {
-            odb::dbInst_destroy $tie
+    set inputs {}
+    if {$driver ne ""} {
+        if {![regexp {^(TIE|BUF|INV|HB)} [[$driver getMaster] getName]]} {
+            return
         }
-        odb::dbNet_destroy $net
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
     }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_dangling $input
+    }
+}
+
+foreach name [lsort -unique $emptied] {
+    remove_dangling [$block findNet $name]
 }
 
 set channel [open $out/scan_chains.json w]

@@ -23,6 +23,20 @@ set_propagated_clock [all_clocks]
 read_spef $out/final.spef
 
 write_timing_model -scene $corner -library_name csi_lane_$corner $out/csi_lane_$corner.lib
+# Abstract
+# Each obstruction is widened to the whole die, so that the abstract
+# depends on the outline and pins only and a change of the lane's routing
+# does not move the engine's floorplan.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/csi_lane.lef
+    set die [[ord::get_db_block] getDieArea]
+    set full [format "RECT 0 0 %.3f %.3f ;" [expr {[$die dx] / 1000.0}] [expr {[$die dy] / 1000.0}]]
+    set channel [open $out/csi_lane.lef]
+    set lef [read $channel]
+    close $channel
+    set start [string first "  OBS" $lef]
+    set obstructions [regsub -all {RECT [^;]*;} [string range $lef $start end] $full]
+    set channel [open $out/csi_lane.lef w]
+    puts -nonewline $channel "[string range $lef 0 [expr {$start - 1}]]$obstructions"
+    close $channel
 }

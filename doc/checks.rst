@@ -1,0 +1,282 @@
+====================================
+Layout figures and flat timing
+====================================
+
+Sign-off judges each level on its own. It times ``csi_engine`` with the
+lane's Liberty view in place of the lane, and it does not count the Vt mix,
+the share of gated flops or the starting utilization. Two scripts of ours
+cover those targets. ``scripts/layout_figures.py`` counts the layout
+figures over both levels, and ``scripts/flat_sta.sh`` times the engine with
+both lanes linked in as netlists. Each prints PASS or FAIL with the inputs
+it used, and exits non-zero when a figure misses its limit or an input
+cannot be read.
+
+Layout figures
+==============
+
+The limits are the specification's targets (Kendal-CSI engine, Targets
+and measured results). The lane's utilization is its own floorplan setting
+(Implementation flow, Floorplan).
+
+============================  ===================  ================================================
+Figure                        Limit                Counted from
+============================  ===================  ================================================
+Starting utilization, engine  54%, within 1 point  ``build/csi_engine/floorplan.odb``
+Starting utilization, lane    60%, within 1 point  ``build/csi_lane/floorplan.odb``
+SLVT share                    at most 35%          both levels, lanes counted ``N_LANES`` times
+Flops behind clock gates      at least 92%         both levels, lanes counted ``N_LANES`` times
+============================  ===================  ================================================
+
+Starting utilization is counted as in the floorplan: every instance of the
+floorplan database except well taps and end caps, with the SRAMs and the
+lanes at their full outlines, over the core area. For the engine of the
+current floorplan that is (11,694 + 20,649) um2 over 299.38 x 200.07 um,
+or 54.0%.
+
+The SLVT share is the number of standard cells whose master ends in
+``_ASAP7_75t_SL`` over all standard cells. Physical-only cells are left out
+by their LEF class: ``CORE WELLTAP`` (``TAPCELL``, which also serves as end
+cap), ``CORE SPACER`` (``FILLER`` and ``DECAP``) and ``ENDCAP``. The script
+prints the masters it left out and how many of each. Tie cells, clock
+buffers, hold buffers and clock gates count as cells. ``N_LANES`` is the
+number of ``csi_lane`` instances in the engine database, and every cell of
+the lane database counts once per instance.
+
+A flop is any cell with an ``ff`` or ``latch`` group in the flow's SEQ
+Liberty files, so the scan flops (``SDFHx*``) count and the clock gates
+(``ICGx*``) do not. SRAM macros are not flops here. From each flop's clock
+pin the script walks back through buffers and inverters, which are the
+one-input cells whose function is the input or its inverse. The flop is
+gated when the walk ends on the output of a clock-gating cell (``GCLK`` of
+an ICG). A lane flop whose walk ends on the lane's ``clk`` port carries on
+in the engine from that instance's ``clk`` pin, so the lane's root gate in
+``csi_engine`` gates it. A walk that ends on a clock port or on any other
+cell (a multiplexer, for example) leaves the flop ungated. Ungated flops are
+listed by module prefix, which is the instance path without its last name,
+together with the source the walk ended on.
+
+Most ungated flops are there by design. The port registers, the sequencer,
+the reset synchronizers, the crossings and the register block run on the
+ungated ``clk`` and ``hclk``, and each SRAM wrapper keeps one flop there.
+
+Running
+-------
+
+The script runs from the repository root and starts itself in
+``openroad -python``. It takes the Liberty list (``TYPICAL_CELL_LIBS``) from
+the Makefile through ``make -pq``. By default it reads
+``build/LEVEL/final.odb``, and when that is missing the latest of
+``route.odb``, ``grt.odb``, ``cts.odb`` and ``place.odb``, with a printed
+note.
+
+.. code-block:: sh
+
+   python3 scripts/layout_figures.py
+   python3 scripts/layout_figures.py --odb csi_engine=build/csi_engine/gpl.odb
+
+===============================  ===============================================
+Option                           Use
+===============================  ===============================================
+``--odb LEVEL=PATH``             database of one level for the SLVT and gating
+                                 figures
+``--floorplan LEVEL=PATH``       floorplan database of one level
+``--utilization LEVEL=PCT``      utilization target of one level
+``--tolerance POINTS``           utilization tolerance (1)
+``--max-slvt PCT``               SLVT limit (35)
+``--min-gated PCT``              gated-flop limit (92)
+===============================  ===============================================
+
+Results
+-------
+
+Measured at commit 5f53337, before the clock tree and routing stages of the
+flow were committed, on the latest databases of each level.
+
+============================  ===========================  ==========================================
+Figure                        Measured                     Databases
+============================  ===========================  ==========================================
+Starting utilization, engine  54.0%                        engine ``floorplan.odb``
+Starting utilization, lane    60.0%                        lane ``floorplan.odb``
+SLVT share                    27.3% (37,480 of 137,355)    engine ``place.odb``, lane ``grt.odb``
+Flops behind clock gates      96.9% (18,590 of 19,194)     the same
+============================  ===========================  ==========================================
+
+The engine has 81,703 cells and 11,712 flops, and each lane 27,826 cells
+(its clock tree included) and 3,741 flops. Every lane flop is gated,
+either by a fine gate inside the lane or by the lane's root gate. The 604
+ungated flops are all in the engine: 198 in ``regs`` on ``hclk``, 127 in
+``chq``, 110 port registers at the top, 94 in ``seq``, the reset
+synchronizers and crossings, and one flop in each SRAM wrapper.
+
+Seen failing
+------------
+
+==========================  ======================================================  =========================================
+Check                       Bad input                                               Result
+==========================  ======================================================  =========================================
+Starting utilization        ``--utilization csi_engine=52``                         FAIL, 54.0% against 52%
+Starting utilization        ``--utilization csi_lane=58.9``                         FAIL, 60.0% against 58.9%
+SLVT share                  ``--max-slvt 25``                                       FAIL, 27.3% against 25%
+Flops behind clock gates    ``--min-gated 97``                                      FAIL, 96.9% against 97%
+Flops behind clock gates    engine ``place.odb`` with the root gate of ``lane_0``   FAIL, 84.0%, with the 2,469 flops of
+                            removed and its loads moved to the gate's clock input   ``lane_0`` outside a fine gate listed as
+                                                                                    ungated (clock from port ``clk``)
+Inputs                      ``--odb csi_engine=`` a file that does not exist, or    FAIL, cannot read
+                            no engine database at any stage
+==========================  ======================================================  =========================================
+
+The damaged database was written in ``openroad`` from the engine's
+``place.odb`` by disconnecting every load of the gate's ``GCLK`` net,
+connecting it to the net on the gate's ``CLK`` pin, deleting the instance
+``g_lane_edge[0].cg_lane/icg`` and writing the result outside the
+repository.
+
+Flat timing
+===========
+
+The lane is placed twice and each side of a lane port owns half of the
+period, with the lane's clock insertion delay handed to the engine's tree.
+Sign-off times the engine against the lane's Liberty view, which was written
+from the lane alone, so the flat run is where the two halves and the two
+trees meet. ``scripts/flat_sta.sh`` runs ``scripts/flat_sta.tcl`` in
+OpenSTA (``sta``), once for each mode and corner, four sessions in all.
+
+Each session reads the cell Liberty files of its corner and the fakeram
+views, then the lane netlist and the engine netlist, and links
+``csi_engine``. The lane's own Liberty views are not read, so ``lane_0`` and
+``lane_1`` link to the lane netlist. The engine SPEF is read at the top and
+the lane SPEF once per lane instance with ``-path``. Then
+``::clock_tree_built`` is set, the mode's constraints
+(``constraints/csi_engine_func.sdc`` or ``csi_engine_shift.sdc``) are
+sourced, every clock is propagated and the analysis is on-chip variation.
+The SPEF files are read a second time after the constraints, because a load
+set after ``read_spef`` is not timed right until the parasitics are read
+again.
+
+==========  ============================================  =============================================
+Corner      Liberty                                       Parasitics
+==========  ============================================  =============================================
+slow        the flow's ``SLOW_CELL_LIBS`` and             sign-off ``parasitics/SS.spef``, or the
+            ``SRAM_LIBS``                                 flow's ``final_slow.spef`` or ``final.spef``
+fast        the flow's ``FAST_CELL_LIBS`` and             sign-off ``parasitics/FF.spef``, or the
+            ``SRAM_LIBS``                                 flow's ``final_fast.spef`` or ``final.spef``
+==========  ============================================  =============================================
+
+For each level the wrapper takes ``build/signoff/LEVEL/layout/final.v``
+with that run's parasitics when the sign-off run exists, and otherwise
+``build/LEVEL/final.v`` with the flow's SPEF, so a netlist is never paired
+with the parasitics of another layout. Before the routed netlists exist it
+falls back to ``build/LEVEL/place.v`` (or ``synth.v``) without parasitics,
+which always fails. A session that stops or runs for more than an hour
+fails too.
+
+A session passes when all of these hold:
+
+* worst setup and hold slack are zero or more
+* at most 1% of the nets have an unannotated or partly annotated driver
+* the link leaves no black box except the physical-only cells (``TAPCELL``,
+  ``FILLER``, ``DECAP``), and no lane instance is empty
+* at least one setup and one hold path crosses a lane pin other than
+  ``clk`` (in shift mode the scan chains enter and leave each lane)
+
+The reports go to ``build/checks/flat_sta/`` or to the folder given as the
+first argument:
+
+==================================  ======================================================
+File                                Contents
+==================================  ======================================================
+``summary.txt``                     inputs, figures and verdict of every session
+``MODE_CORNER.txt``                 the same for one session
+``MODE_CORNER_paths.rpt``           five worst paths of each path group for setup and
+                                    hold, then the ten worst through the lane pins
+``MODE_CORNER_unannotated.txt``     drivers without parasitics
+``MODE_CORNER_unconstrained.txt``   unconstrained endpoints
+``MODE_CORNER.log``                 the session's log
+==================================  ======================================================
+
+.. code-block:: sh
+
+   scripts/flat_sta.sh
+   scripts/flat_sta.sh build/checks/flat_sta_final
+
+Results
+-------
+
+Neither level had a routed netlist when the script was written. It has run
+at commit 5f53337 on the placed netlists (``place.v`` of both levels, the
+engine's before its clock tree) without parasitics, and every session
+failed, as it must. The slacks below are not timing figures, because the
+engine's root gates still drive thousands of flop clock pins with no tree.
+
+==========  ===========  ============  ===========  ============  =============  =======
+Session     Setup WNS    Setup TNS     Hold WNS     Hold TNS      Unconstrained  Result
+==========  ===========  ============  ===========  ============  =============  =======
+func slow   -12,357.7    -22,614,018   -12,994.0    -31,384,094   2              FAIL
+shift slow  456.0        0             -245.8       -91,075       34,835         FAIL
+func fast   -4,449.6     -5,334,901    -5,227.0     -11,908,700   2              FAIL
+shift fast  588.1        0             -99.5        -39,925       34,835         FAIL
+==========  ===========  ============  ===========  ============  =============  =======
+
+All times are in ps. To try the SPEF reading before routing, we also wrote
+placement estimates of both placed levels (``estimate_parasitics
+-placement -spef_file``, outside the repository) and ran the func session at
+the slow corner on them. All but 31 drivers were annotated and 12 partly
+(0.03% of 132,920 nets), so reading the lane's file once per instance with
+``-path`` works. The partly annotated drivers are the chain nets that leave
+the lanes and the engine's ``scan_out`` nets.
+
+Shift mode
+----------
+
+In shift mode no path crosses a lane pin, and 34,835 endpoints are
+unconstrained. The shift constraints hold ``scan_en`` at 1, and the value
+reaches the SE pin of every ICG. OpenSTA then disables the ICG's ``CLK`` to
+``GCLK`` arc that has no condition, which is the rising one, so a flop behind
+a gate sees only the falling clock edge and is not timed. A one-gate netlist
+shows the same in ``sta`` and in ``openroad``, and an enable held at 1 does
+it too, which is why the floorplan stage removes gates with a constant
+enable. Until the shift constraints keep the case value off the gates (for
+example by setting it on the scan flops' SE pins instead of the port), the
+shift sessions fail on the lane boundary rule and the shift slacks cover
+only the ungated flops.
+
+The two unconstrained endpoints in func mode are the first stages of the
+reset synchronizers. Outside the flow mode ``rst_n`` and ``hresetn`` have no
+input delay, so their 900 ps bound starts from no clock and is not timed.
+The flat run counts and lists unconstrained endpoints but does not fail on
+them, because sign-off's constraint check judges them at each level.
+
+Seen failing
+------------
+
+==================  ==================================================  ==============================================
+Check               Bad input                                           Result
+==================  ==================================================  ==============================================
+Parasitics          no SPEF for either level                            FAIL, parasitics missing, 99.74% of nets
+                                                                        unannotated
+Link                lane netlist with one ``NAND2x1_ASAP7_75t_R``       FAIL, no model for ``NAND2x1_ASAP7_75t_Q``
+                    renamed to ``NAND2x1_ASAP7_75t_Q``
+Slack               the placed netlists above                           FAIL on negative setup and hold slack
+Lane boundary       shift mode, as described above                      FAIL, no path through the lane boundary
+==================  ==================================================  ==============================================
+
+The link case and the estimate run were single sessions, started as
+``sta -no_init -threads 4 -exit scripts/flat_sta.tcl`` with the variables
+that the wrapper sets (``FLAT_CORNER``, ``FLAT_MODE``, ``FLAT_REPORTS``,
+``FLAT_LIBS``, ``ENGINE_NETLIST``, ``LANE_NETLIST``, ``ENGINE_SPEF`` and
+``LANE_SPEF``). The link case used the engine's ``synth.v`` and a damaged
+copy of the lane's ``place.v``.
+
+What is not checked
+===================
+
+* The flat run has not run on routed netlists with extracted parasitics,
+  so no flat slack has been measured yet.
+* The layout figures have not run on a routed or final database of either
+  level. The SLVT share and the gated-flop share above come from the
+  engine's placement, before its clock tree and hold buffers.
+* The fakeram views exist at the typical corner only. The flat run times
+  them with the constraints' 10% derate at both corners, so every path
+  into or out of an SRAM is an estimate.
+* The gating walk does not check that a gate's enable works. A gate whose
+  enable is tied high still counts as a gate.
