@@ -174,44 +174,35 @@ if {[llength $macro_pins] > 0} {
             set root [[$buffer findITerm A] getNet]
         }
 
-        # Nearest arrival among the tree nets driven within 40 um of the
-        # pin, else the nearest driver, so that no long clock wire is made
+        # Tree nets driven within 100 um of the pin are candidates. The wire
+        # to the pin is counted at 0.25 ps/um, about what M5 with repair
+        # buffers gives, so that the pin's arrival meets the target.
         set pin_box [$mover getBBox]
         set best ""
         set best_error 1e9
-        set nearest ""
-        set nearest_distance 1e12
         foreach net [buffer_tree $root] {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} {
                 continue
             }
             set location [[$driver getInst] getLocation]
-            set distance [expr {abs([lindex $location 0] - [$pin_box xMin]) + abs([lindex $location 1] - [$pin_box yMin])}]
-            if {$distance < $nearest_distance} {
-                set nearest $net
-                set nearest_distance $distance
-            }
-            set error [expr {abs([net_arrival $net] - $target)}]
-            if {$distance <= 40000 && $error < $best_error} {
+            set distance [expr {(abs([lindex $location 0] - [$pin_box xMin]) + abs([lindex $location 1] - [$pin_box yMin])) / 1000.0}]
+            set error [expr {abs([net_arrival $net] + 0.25 * $distance - $target) + ($distance > 100.0 ? $distance : 0.0)}]
+            if {$error < $best_error} {
                 set best $net
                 set best_error $error
             }
-        }
-        if {$best eq ""} {
-            set best $nearest
-            set best_error [expr {abs([net_arrival $best] - $target)}]
         }
         $mover disconnect
         $mover connect $best
         puts [format "macro clock: %s %s on %s, target %.1f ps, off by %.1f ps" \
             [$inst getName] [[$mover getInst] getName] [$best getName] $target $best_error]
     }
-}
 
-# Long clock wires left by the hookup get buffers
-estimate_parasitics -placement
-repair_clock_nets
+    # Long clock wires left by the hookup get buffers
+    estimate_parasitics -placement
+    repair_clock_nets
+}
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
@@ -219,6 +210,10 @@ read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_report $out/clock.txt
+foreach entry $macro_pins {
+    set pin [get_pins "[[lindex $entry 0] getName]/clk"]
+    puts [format "macro clock: %s arrives at %.1f ps" [[lindex $entry 0] getName] [get_property $pin arrival_max_rise]]
+}
 write_db $out/cts_tree.odb
 
 # Repair
