@@ -176,10 +176,14 @@ ci-flow: build/csi_engine/gpl.odb build/csi_lane/place.odb
 	python3 scripts/check_floorplan.py csi_engine build/csi_engine/gpl.odb
 	! grep -H "WARNING STA-03.*not found" build/csi_lane/*.log build/csi_engine/*.log
 
-# Layout picture of a placed level, for runs/
+# Layout pictures of a placed and a routed level, for runs/
 runs/%_place.png: build/%/place.odb flow/scripts/image.tcl
 	@echo 'read_db build/$*/place.odb; gui::show "source flow/scripts/image.tcl" false' > build/$*/image.tcl
 	IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit build/$*/image.tcl > build/$*/image.log 2>&1
+
+runs/%_final.png: build/%/final.odb flow/scripts/image.tcl
+	@echo 'read_db build/$*/final.odb; gui::show "source flow/scripts/image.tcl" false' > build/$*/image_final.tcl
+	IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit build/$*/image_final.tcl > build/$*/image_final.log 2>&1
 
 # Checks
 # model: the reference model's own tests. bench: sign-off's lock, design,

@@ -3,12 +3,13 @@ Runs
 ====
 
 Every flow run that decided something, in order. r05 ran the RTL of commit
-42ace73, r06 that of f5e3ecd and r07 a fresh clone of aaf10db. Slack is at the slow
+42ace73, r06 that of f5e3ecd, r07 a fresh clone of aaf10db, and r08 and r09
+the RTL of 5f53337. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold
-at the fast corner, both with ideal clocks until a clock tree exists.
-Overflow and DRC count stay empty until global and detailed routing run.
-Area is the placed standard-cell area plus macros, from the placement
-report.
+at the fast corner, both with ideal clocks until a clock tree exists and on extracted
+parasitics after routing. Overflow and DRC count stay empty until global
+and detailed routing run. Area is the placed standard-cell area plus
+macros, from the placement report or sign-off.
 
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 Run    Level       Stage reached     WNS ps   TNS ps     Hold ps    Overflow  DRC    Area um2         Record
@@ -20,11 +21,16 @@ r04    csi_engine  global place      stopped                                    
 r05    csi_lane    placement         0        0          -9.9                        3,775 (60%)      ``r05_lane_compress.rst``
 r06    csi_engine  placement         0        0          -12.1                       32,722 (55%)     ``r06_engine_placed.rst``
 r07    csi_engine  placement         0        0          -12.1                       32,676 (55%)     ``r06_engine_placed.rst``
+r08    csi_lane    sign-off          0        0          +5.7       none      0      4,044 (65%)      ``r08_lane_full_pass.rst``, SIGNOFF PASS
+r09    csi_engine  clock tree        0        0          -146.5                                       ``r09_engine_tree.rst``, test runs
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening
 unit, the canceller and the lane are in ``unit_trial_synthesis.rst``.
 
-``csi_engine_place.png`` is the placed engine of r07 and
-``csi_lane_place.png`` the placed lane of r05, both written by
-``make runs/LEVEL_place.png``.
+``csi_engine_place.png`` is the placed engine of r07,
+``csi_lane_place.png`` the placed lane of r05 and ``csi_lane_final.png``
+the routed lane of r08, written by ``make runs/LEVEL_place.png`` and
+``make runs/LEVEL_final.png``. ``signoff.csv`` holds the figures of the
+last recorded sign-off run of each level, written by ``signoff run
+--record``.

@@ -20,24 +20,24 @@ digest file. A stage reruns only when its digest changes, so editing the
 power grid script reruns the grid and placement but not synthesis or the
 floorplan.
 
-==========  ==================================  ===================  =============================================
-Stage       Scripts                             Output               Work
-==========  ==================================  ===================  =============================================
-synth       ``flow/scripts/synth.tcl``          ``synth.v``          Yosys through ORFS, fine clock gates
-floorplan   ``flow/scripts/floorplan.tcl``      ``floorplan.odb``    scan flops, outline, macros, pins, well taps
-pdn         ``flow/scripts/pdn.tcl``            ``pdn.odb``          power grid, supply connectivity check
-gpl         ``flow/scripts/gpl.tcl``            ``gpl.odb``          constraint check, global placement, pins
-place       ``flow/scripts/place.tcl``,         ``place.odb``,       scan stitching, repair, legal placement
+==========  ==================================  =====================  =============================================
+Stage       Scripts                             Output                 Work
+==========  ==================================  =====================  =============================================
+synth       ``flow/scripts/synth.tcl``          ``synth.v``            Yosys through ORFS, fine clock gates
+floorplan   ``flow/scripts/floorplan.tcl``      ``floorplan.odb``      scan flops, outline, macros, pins, well taps
+pdn         ``flow/scripts/pdn.tcl``            ``pdn.odb``            power grid, supply connectivity check
+gpl         ``flow/scripts/gpl.tcl``            ``gpl.odb``            constraint check, global placement, pins
+place       ``flow/scripts/place.tcl``,         ``place.odb``,         scan stitching, repair, legal placement
             ``stitch.tcl``                      ``scan_chains.json``
-cts         ``flow/scripts/cts.tcl``,           ``cts.odb``,         root gates, tree, macro clock pins, repair
+cts         ``flow/scripts/cts.tcl``,           ``cts.odb``,           root gates, tree, macro clock pins, repair
             ``clock_report.tcl``                ``clock.txt``
-grt         ``flow/scripts/grt.tcl``            ``grt.odb``          global route, repair on routed parasitics
-route       ``flow/scripts/drt.tcl``            ``route.odb``        detailed route, fill
-final       ``flow/scripts/final.tcl``          ``final.odb``,       DEF, netlist, extraction, timing reports
+grt         ``flow/scripts/grt.tcl``            ``grt.odb``            global route, repair on routed parasitics
+route       ``flow/scripts/drt.tcl``            ``route.odb``          detailed route
+final       ``flow/scripts/final.tcl``          ``final.odb``,         fill, DEF, netlist, extraction, timing
                                                 ``final.spef``
-gds         KLayout ``def2stream.py``           ``final.gds``        cells, SRAM stubs and lane GDS merged
-views       ``flow/scripts/views.tcl``          lane LEF, Liberty    lane only, one corner per session
-==========  ==================================  ===================  =============================================
+gds         KLayout ``def2stream.py``           ``final.gds``          cells, SRAM stubs and lane GDS merged
+views       ``flow/scripts/views.tcl``          lane LEF, Liberty      lane only, one corner per session
+==========  ==================================  =====================  =============================================
 
 The level's own floorplan and grid live in ``flow/<level>/floorplan.tcl``
 and ``flow/<level>/pdn.tcl``. ``make gds-csi_engine`` builds everything
@@ -339,14 +339,50 @@ The gpl stage stops on an unconstrained endpoint, the pdn stage on a
 supply pin that does not reach the grid, and ``make ci-flow`` on any STA
 warning that a name in the constraints matched nothing.
 
+Routing
+=======
+
+The grt stage routes globally with a 25% capacity reduction on every
+layer, repairs slew, capacitance and setup on global-route parasitics,
+then repairs hold to a 10 ps margin, each time followed by an incremental
+route of the cells that moved. The lane routes on M2 to M5 and the engine
+on M2 to M7. The route stage runs the detailed router for up to 64
+iterations and writes ``route.odb`` before anything else touches it. The
+final stage then adds filler cells of all three Vt flavours (each row's
+implant must be continuous, and a single flavour stopped the filler with
+DPL-0050), writes the database, DEF and netlist, and only then extracts
+parasitics with the platform's OpenRCX rules, because extraction drops the
+router's patches. Its reports read that SPEF at both corners.
+
+The GDS is merged by KLayout from ``final.def``, the three cell libraries
+and, at the engine, the lane's GDS. The fakeram macros have no layout in
+the platform and stay empty cells.
+
+Lane views
+==========
+
+The lane's Liberty is written from ``final.odb`` and ``final.spef`` with
+propagated clocks, in one openroad session per corner, so each view has its
+own corner's clock-to-output and the clock pin's insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path``. The abstract LEF
+widens every obstruction to the whole die. The lane's routing then cannot
+move the engine's floorplan, which depends on the LEF by content. (In one
+run the lowest wire of the lane moved the obstruction edge by 36 nm, and
+the engine had to be placed again.)
+
 Open points
 ===========
 
-* The lane is 23,540 cells against the 9,000 of the plan (and the ceiling
-  of 18,000), and the rest of the engine 97,634 against 23,000 (ceiling
+* The lane is 25,449 cells against the 9,000 of the plan (and the ceiling
+  of 18,000), and the rest of the engine 82,436 against 23,000 (ceiling
   46,000). The outlines above follow the real sizes, so the floorplan holds,
   but both cell limits are missed.
-* Scan chains are not stitched, the clock tree is not built and no
-  route has been run.
-* The lane views come from the placed lane with ideal clocks, so the
-  engine's timing into and out of the lanes is an estimate.
+* The engine's tree test runs balanced its registers to a mean of 547 ps
+  with 156 ps between the earliest and latest register at the slow corner.
+  The builder balances the gated subtrees against each other with long
+  chains of delay buffers (up to 19 in a row), and ``-balance_levels``
+  changed nothing. About 3,000 endpoints then need hold buffers, half of
+  them scan inputs.
+* SRAMs at the die edges find no tree net that early within 100 um, so
+  their clocks come up to 89 ps later than the target in the test runs,
+  which leaves their 50 ps input hold to the repair.

@@ -1,0 +1,221 @@
+=====
+Power
+=====
+
+Idle power
+==========
+
+Most of the engine's flops sit behind two levels of clock gating. Each unit
+and each lane has a root gate near the clock entry, driven by an enable flop
+that the sequencer sets at START and clears once that unit's part of the
+report is done. The flow adds fine gates from the register enables. With no
+report running every root gate is closed, so what still switches is the
+clock up to the root gates, the port registers, the register block and its
+crossings on ``hclk``, and the sequencer. A lane that the lane mask leaves out is gated at its root for the
+whole report, and the AND gates in ``csi_engine`` hold its ``g_*`` and
+``job_*`` inputs at zero. The busy lane therefore cannot reach it through
+its inputs, and with its clock stopped it draws only leakage.
+
+The engine requirements set two limits on this, both at 12% of full load
+and both for standard cells only:
+
+========================  ==================================================  =====================================
+Target                    Idle case                                           Full load
+========================  ==================================================  =====================================
+Idle engine               reset, configured, both clocks running, no START    workload run of the engine testbench
+Idle lane                 lane 1 with a lane mask of 1 while lane 0 works     ``lane_random`` run of the lane bench
+========================  ==================================================  =====================================
+
+The engine figure counts the engine's own cells and the cells of both
+lanes. The nine SRAM macros are left out of both sides of the ratio.
+
+How it is measured
+------------------
+
+``scripts/idle_power.py`` simulates the gate netlists with Verilator, dumps
+the activity of every cell pin as VCD, and reads it into OpenSTA (``sta``)
+with the typical Liberty (``TYPICAL_CELL_LIBS`` of the Makefile, and the
+kit's fakeram views for the engine), the level's functional SDC and, when
+the netlist is routed, its typical parasitics. Power is then summed per
+instance, and the instances are grouped as engine, ``lane_0``, ``lane_1``,
+SRAM and physical cells (taps and fill, which draw nothing in these
+views).
+
+The script picks the newest netlist of each level that exists, in this
+order: ``build/<level>/final.v`` with the flow's ``final.spef``, sign-off's
+``layout/final.v`` with its typical parasitics, then ``final.v``,
+``place.v`` or ``synth.v`` without parasitics. The kit has one set of RC
+rules, so the flow's single extraction serves the typical corner as well.
+``--engine-netlist`` and ``--lane-netlist`` (with ``--engine-spef`` and
+``--lane-spef``) override the choice, which keeps both levels at the same
+stage while the flow is part way through. The lanes inside the engine run
+are the same lane netlist, with its parasitics read once per instance.
+
+The full-load activity comes from the existing benches compiled against the
+netlist. For the engine it is ``+test=workload +case=basic``, dumped from
+the first RE beat of the report to its last report beat, and the run ends
+there, because the debug reads that follow would dilute the figure with an
+idle engine. For the lane it is ``+case=lane_random``, dumped from the end
+of reset to the end of the bench, which must end with ``BENCH PASS``. The
+idle activity comes from our own benches in ``tb/power``:
+
+* ``csi_engine_idle_tb.sv`` resets both domains, reads ID, writes the
+  registers of the ``basic`` case over AHB-Lite as the engine bench does,
+  checks that STATUS is not busy, waits 64 core cycles and then dumps 4,000
+  core cycles (3.6 us). The streams are held quiet and ``rpt_ready`` is
+  high. Any ERROR response or a wrong ID fails the run.
+* ``csi_lane_idle_tb.sv`` drives the lane as ``lane_1`` sees it in the
+  engine with a lane mask of 1. The root gate is open for the 16-cycle core
+  reset and closes after it, ``rst_n`` comes from a flop on the free clock,
+  and every ``g_*`` and ``job_*`` input is zero. It dumps 4,000 core cycles
+  and fails if the lane returns a result.
+
+Four details of the method matter for the figures:
+
+* The kit has Verilog models for the RVT cells only, so the script writes a
+  copy at run time in which every LVT and SLVT cell is the RVT model under
+  its own name. Only the cell ports are traced.
+* Every flop and latch model gets a clock-to-output delay of 10 ps. Without
+  it, a flop on the free clock updates in the same simulation step as the
+  edge that a gated flop sees one step later, and the gate-level lane bench
+  failed 300 of its 1,280 results.
+* OpenSTA gives the pins on a clock source net the activity of the SDC clock
+  and ignores the dump there. In the lane idle case the lane's ``clk`` port
+  never toggles, so the script redefines that clock with a period of one
+  second. Without this the idle lane was charged 3.4 mW of clock power for a
+  clock that does not run. A clock is treated so only when the dump shows no
+  change on its port after the first value.
+* The engine benches are left out of the trace by a Verilator configuration
+  file (``untraced.vlt``, written beside the builds), all but the lines of
+  the ``dut`` instance. This lets the idle bench build, but not yet the
+  engine bench (see Results). The instance lines must stay traced because
+  ``tracing_off`` also covers every instance declared under it.
+
+Running it
+----------
+
+From the repository root::
+
+    python3 scripts/idle_power.py --target both --out build/power
+
+``--target lane`` or ``--target engine`` runs one of them. Output goes to
+``build/power/lane`` and ``build/power/engine``: the two simulations of
+each, their logs and VCD files, the OpenSTA scripts and logs, and
+``build/power/idle_power.txt`` with the report. The Verilator builds are
+kept and reused while their inputs are unchanged, and so is a dump from
+the same binary and plusargs. A run with another idle plusarg therefore
+repeats only the idle side. The two engine builds run side by side. On a
+loaded machine each took about 12 minutes in Verilator and then 45 to 60
+minutes in the C++ compiler, most of it on one large file. A lane build
+takes about 15 minutes.
+
+The script prints both powers, the ratio and the limit for each target,
+with the netlists, the checkout commit and the dumps that were used. It
+exits with 1 when a ratio is above 12% or when anything cannot run: a
+missing netlist or cell model, a build or simulation that fails, a bench
+that reports a mismatch or does not reach its window, or more than 5% of the
+pins without activity from the dump.
+
+Results
+-------
+
+All figures are at the typical corner, and the checkouts had uncommitted
+changes of other files at the time. Netlists written before routing have no
+clock tree and no wires, so they count only pin loads and are estimates.
+
+===========  ============================================  ===========  ========  =======  ==========
+Target       Netlists                                      Full load    Idle      Ratio    Checkout
+===========  ============================================  ===========  ========  =======  ==========
+Idle lane    ``csi_lane/place.v``                          8.728 mW     0.140 mW  1.60%    5f53337
+Idle lane    ``csi_lane/final.v`` with ``final.spef``      13.804 mW    0.166 mW  1.20%    b88c8ac
+Idle engine  not measured
+===========  ============================================  ===========  ========  =======  ==========
+
+Every lane run covered 9.30 us of full load (10,294 core cycles) and 3.62 us
+of idle time, and every pin had activity from the dump (87,437 pins placed,
+93,327 routed). The idle lane draws leakage alone. The routed full-load
+figure is 58% above the placed one because the clock tree and the wire
+loads are now counted.
+
+The engine bench first failed to build. Verilator stopped after about 12
+minutes with this message::
+
+    %Error: Internal Error: tb/csi_engine_tb.sv:798:7: ../V3Localize.cpp:210: AstVarRef not under function
+
+We tried each of these changes on the full engine build:
+
+=====================================================  ==============================================
+Change                                                 Outcome
+=====================================================  ==============================================
+``-fno-localize``                                      ``Verilator internal fault`` a little later
+``--inline-cfuncs 0``                                  same internal error in V3Localize
+``--inline-cfuncs 0 -fno-localize``                    ``Verilator internal fault``
+``-fno-dfg``                                           same internal error in V3Localize
+``--verilate-jobs 1``                                  same internal error in V3Localize
+no ``--trace-vcd`` (diagnosis only)                    passes, but gives no dump
+bench files left out of the trace                      passes, but the dump lacks the engine
+bench files out of the trace but the ``dut`` lines     same internal error in V3Localize
+the same, with ``no_inline`` on ``csi_engine``         same internal error in V3Localize
+=====================================================  ==============================================
+
+The fault comes from tracing. The same bench traced with a small stand-in
+for the engine (two cells) builds, so the size of the netlist plays a part
+as well.
+
+The first build that passed left the whole bench file untraced. Its idle run
+ended with ``IDLE PASS`` after 4,000 core cycles (111 s of simulation, about
+36 core cycles per second), but the power step stopped it::
+
+    idle: 63.0% of 471962 pins have no activity from the dump (at most 5%)
+
+Only ``lane_0`` and ``lane_1`` and a handful of engine cells were in the
+dump, because ``tracing_off`` on the bench file also removed the ``dut``
+instance declared in it. With the instance lines traced again, the idle
+bench passed Verilator but the full-load build stopped with the same
+internal error, and so did the same build with ``csi_engine`` kept from
+being inlined into the bench. The fault therefore needs the engine's own
+cells in the trace as well as the engine bench, and the engine target is not
+measured. The script stops at the full-load build and exits with 1. The
+options left to try are a change to the engine bench around the ``fork`` in
+its stream task, which is where the error points, or another Verilator
+release. At the idle speed above, the full-load run (about 19,000 core
+cycles in the window) will need at least nine minutes once it builds, and
+more with the engine busy.
+
+Checks that fail
+----------------
+
+To show that the checks can fail, the script was also run on inputs that
+must fail it:
+
+====================================================  =========================  ================
+Input                                                 Idle power                 Result
+====================================================  =========================  ================
+lane ``+gate_open=1`` (root gate left open)           6.301 mW, 72.19%           FAIL, exit 1
+lane ``+gate_open=1 +isolation=0`` (lane enabled)     11.082 mW, 126.97%         FAIL, exit 1
+lane netlist with one cell renamed to ``XNOR2x9``     none                       cannot run, exit 1
+routed lane ``+gate_open=1``                          10.872 mW, 78.76%          FAIL, exit 1
+====================================================  =========================  ================
+
+The first three rows were run on ``csi_lane/place.v``. The first row shows
+where the idle lane's saving comes from. With the root gate open and the
+inputs still isolated, the 2,469 flops on the lane clock without a fine gate
+keep switching their clock pins, and the lane draws 72% of its full-load
+power. For the engine, the idle bench takes ``+start=1`` to write START after
+configuring, which opens the root gates and makes the run a busy one. That
+case has not been run yet.
+
+What is not counted
+-------------------
+
+* SRAM macros, in both targets. Their Liberty views are typical only.
+* Glitches. Only flops and latches have a delay in the simulation, so a net
+  changes at most once per step.
+* The clock tree, wires and repair buffers of netlists before routing.
+* Streams in the idle engine. A front end that keeps sending RE beats to an
+  idle engine adds the port registers and the drop counter, which this
+  bench does not model.
+* Configuration and the debug reads are outside the engine's full-load
+  window, and the window counts the whole report, including the neighbor
+  phase in which the lanes are idle.
+* Scan shift, and leakage at any corner other than typical.

@@ -8,33 +8,42 @@ interference that is left. It is built as an ASAP7 hard macro at
 1105.92 MHz, `csi_engine`, with its scoring lanes hardened once as
 `csi_lane` and placed `N_LANES` = 2 times, and nine SRAM macros.
 
-![Placed engine, run r07](runs/csi_engine_place.png)
+![Routed lane, run r08](runs/csi_lane_final.png)
 
-**Status: trial netlist, placed at both levels, not signed off.** The
-design has not yet been through clock tree, routing, GDS or a full sign-off
-run, and both levels are over their cell ceilings (see below).
+**Status: the lane is signed off, the engine is not.** `csi_lane` has been
+through scan stitching, clock tree, routing and GDS, and its full sign-off
+run gives SIGNOFF PASS (run r08). The engine has been through the same
+flow up to its clock tree in test runs only (r09), and has no routed
+layout or full sign-off run yet. The engine is also over its cell ceiling
+(see below). The engine's placed layout of r07 is in
+`runs/csi_engine_place.png`.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV, placed | 904.2 ps, WNS >= -45 ps | lane +81 ps worst slack, WNS 0; engine +1.3 ps worst slack, WNS 0 | r05 at 42ace73, r07 at aaf10db |
-| Fabric clock | 2.5 ns | +775.0 ps worst slack | r07 at aaf10db |
-| Hold at FF | >= 0 after the tree | not judged: no clock tree yet (lane -9.9 ps ideal) | r05 at 42ace73 |
-| Modes | func and 100 MHz shift | both SDCs pass sign-off's sdc, constrained and exceptions checks on the placed lane and the engine's global placement | sign-off early runs at 63f9d2c |
-| Port budgets | 410, 450 ps; AHB 1.25 / 1.1 ns | in the SDC, sign-off sdc check passes | sign-off early runs at 63f9d2c |
-| Outline, starting utilization | about 1.5:1 at 54% | engine 299.38 x 200.07 um core at 54.0% | r07 at aaf10db |
-| Layers | signals M1 to M7, power M8 and M9 | held by `scripts/check_floorplan.py` | r07 at aaf10db |
-| Static IR drop | 3% (engine 2.5%, lane 0.5%) | not measured | |
-| SLVT share | <= 35% of cells | lane 27.8%; engine 27.1% | r05 at 42ace73, r07 at aaf10db |
-| Idle power, idle lane power | <= 12% of full load | not measured | |
-| Flops behind clock gates | >= 92% | not measured | |
-| Cells | about 50,000 over all levels | lane 25,449; engine 82,436 (after scan); total 133,334 | r05 at 42ace73, r07 at aaf10db |
+| Core clock, setup at SS with OCV | 904.2 ps, WNS >= 0 at sign-off | lane +47.3 ps (sign-off, extracted); engine +1.3 ps placed, ideal clocks | r08 at 6647ea1, r07 at aaf10db |
+| Fabric clock | 2.5 ns | engine +775.0 ps placed, ideal clocks | r07 at aaf10db |
+| Hold at FF | >= 0 | lane +5.7 ps (sign-off); engine -146.5 ps before repair in the tree test runs | r08 at 6647ea1, r09 |
+| Modes | func and 100 MHz shift | lane passes both in sign-off (shift setup +5,720 ps); engine SDCs pass the early checks | r08 at 6647ea1, early runs at 63f9d2c |
+| Port budgets | 410, 450 ps; AHB 1.25 / 1.1 ns | in the SDC; lane port skew 9.6 ps | r08 at 6647ea1 |
+| DRC, LVS, antenna | clean | lane 0 DRC, LVS pass, no antenna rules in the kit; engine not routed | r08 at 6647ea1 |
+| Outline, starting utilization | about 1.5:1 at 54% | engine 299.38 x 200.07 um core at 54.0%; lane 60.0% | `scripts/layout_figures.py` at 6647ea1 |
+| Layers | signals M1 to M7, power M8 and M9 | lane signals M2 to M5, supply pins M6 | r08 at 6647ea1 |
+| Static IR drop | 3% (engine 2.5%, lane 0.5%) | lane 0.32% (2.21 mV); engine not measured | r08 at 6647ea1 |
+| Power | | lane 13.84 mW on the workload, typical | r08 at 6647ea1 |
+| SLVT share | <= 35% of cells over all levels | 27.3% (placed engine and lane) | `scripts/layout_figures.py` at 5f53337 |
+| Idle lane power | <= 12% of its full load | 1.20% (routed lane of the run before r08) | `scripts/idle_power.py` at 6647ea1 |
+| Idle power | <= 12% of full load | not measured: the engine bench does not build against the gate netlist | `doc/power.rst` |
+| Flops behind clock gates | >= 92% | 96.9% (placed engine and lane) | `scripts/layout_figures.py` at 5f53337 |
+| Scan chains | every chain shifts | lane 2 chains pass; engine not simulated | `scripts/scan_shift.py` at 6647ea1 |
+| Reset to known outputs | no unknown control output | pass on the synthesized netlists | `scripts/xcheck.sh` at 6647ea1 |
+| Cells | about 50,000 over all levels | lane 25,456 synthesized, 27,824 placed; engine 82,436 after scan; total about 133,000 | r08, r07 |
 | Engine cell ceiling (locked) | 46,000, synthesis at most 69,000 | 82,455 synthesized: over | synthesis of the RTL at 5f6ba9e |
-| Lane cell ceiling (locked) | 18,000, synthesis at most 27,000 | 25,449: over the ceiling, within the allowance | r05 at 42ace73 |
+| Lane cell ceiling (locked) | 18,000, synthesis at most 27,000 | 25,456: passes sign-off's size check | r08 at 6647ea1 |
 | Throughput | report_cycles x lanes <= 28,800 | 12,830 x 2 = 25,660 | sign-off bench at 63f9d2c |
-| Testbench | sign-off bench at both levels | pass: 9 engine runs, 4 lane runs | sign-off bench at 63f9d2c |
-| Mutants | 85% and 70% | lane pass (one control survivor, see `doc/verification.rst`); engine pass (three survivors listed in `doc/verification.rst`) | sign-off mutants at c8ec178 |
+| Coverage | 90% of lines and branches | lane 99.8% and 99.0%; engine 99.2% and 97.4% | sign-off coverage at 5f53337 |
+| Mutants | 85% and 70% | lane 100%, control 95%; engine pass (three survivors in `doc/verification.rst`) | r08, sign-off mutants at c8ec178 |
 
 Runs are described in `runs/`. Open items stand in `signoff/pending`.
 
@@ -48,21 +57,31 @@ the project's sign-off and judges every level.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (CI sets `NUM_CORES=12`): model tests, sign-off's lock, design, bench and mutant checks at both levels, the lane through placement and the engine through global placement with the floorplan check, and sign-off's early checks |
-| `make place-csi_engine` | the engine through detailed placement, the lane first |
-| `make runs/csi_engine_place.png` | the layout picture above |
+| `make signoff` | both levels from synthesis to GDS, the lane first, then a full sign-off run of each (`--record`), then the own checks below; fails if any of them fails |
+| `make gds-csi_lane`, `make gds-csi_engine` | a level through routing, extraction and GDS |
+| `make runs/csi_lane_final.png` | the layout picture above |
+| `python3 scripts/scan_shift.py LEVEL` | scan shift simulation through every chain of the routed netlist (`doc/dft.rst`) |
+| `python3 scripts/layout_figures.py` | starting utilization, SLVT share and flops behind clock gates over all levels (`doc/checks.rst`) |
+| `bash scripts/flat_sta.sh` | flat timing of the engine with its lanes' netlists and SPEF, both modes at SS and FF (`doc/checks.rst`) |
+| `python3 scripts/idle_power.py --target both` | idle engine and idle lane power against full load (`doc/power.rst`) |
+| `sh scripts/xcheck.sh` | four-state reset check in Icarus (`doc/verification.rst`) |
 | `python3 tests/gen_cases.py` | regenerates the test cases from the model |
 
 Builds go to `build/`, which may be a link to a cache folder. Every stage
 saves its database and reruns only when the content of its inputs changes.
 `make ci` builds both levels from an empty `build/`. In a fresh clone on
 this machine it took 51 minutes with `NUM_CORES=12`, most of it in the
-engine's global placement.
+engine's global placement, and CI's own run took 3,157 s. `make signoff`
+from an empty `build/` has not been run in one piece yet.
 
 ## Documents
 
 - `doc/specification.rst`: the engine, its data flow, numerics, memories, size and lane count
 - `doc/interface.rst`: ports, registers, AHB behaviour, report format
 - `doc/units/`: one chapter per unit, the flow and its floorplan
-- `doc/verification.rst`: testbenches and runs
+- `doc/verification.rst`: testbenches, runs, coverage and the four-state reset check
+- `doc/dft.rst`: scan chains and the scan shift simulation
+- `doc/checks.rst`: layout figures and flat timing
+- `doc/power.rst`: idle power
 - `doc/design_review.rst`: review findings and what covers them
 - `doc/integration.rst`: notes for chip integration
