@@ -169,12 +169,11 @@ $(foreach level,$(LEVELS),$(eval check-$(level): build/$(level)/place.odb ; \
 
 flow: place-csi_engine check-csi_lane check-csi_engine
 
-# CI: the engine through global placement, then the floorplan check and
-# a scan of the stage logs for constraints that matched nothing
-ci-flow: build/csi_engine/gpl.odb build/csi_lane/place.odb
+# CI: the lane through placement, then the floorplan check and a scan of
+# the stage logs for constraints that matched nothing
+ci-flow: build/csi_lane/place.odb
 	python3 scripts/check_floorplan.py csi_lane build/csi_lane/place.odb
-	python3 scripts/check_floorplan.py csi_engine build/csi_engine/gpl.odb
-	! grep -H "WARNING STA-03.*not found" build/csi_lane/*.log build/csi_engine/*.log
+	! grep -H "WARNING STA-03.*not found" build/csi_lane/*.log
 
 # Layout pictures of a placed and a routed level, for runs/
 runs/%_place.png: build/%/place.odb flow/scripts/image.tcl
@@ -188,7 +187,8 @@ runs/%_final.png: build/%/final.odb flow/scripts/image.tcl
 # Checks
 # model: the reference model's own tests. bench: sign-off's lock, design,
 # bench and mutant checks at both levels. early: sign-off's constraint and tap
-# checks on the lane's placed database and the engine's global placement.
+# checks on the lane's placed database. The engine's floorplan needs the
+# routed lane's abstract, so the engine's layout is left to make signoff.
 SIGNOFF_OUT := build/signoff-ci
 
 .PHONY: model bench early ci
@@ -199,9 +199,8 @@ bench:
 	signoff run signoff/csi_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/csi_lane
 	signoff run signoff/csi_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/csi_engine
 
-early: build/csi_lane/place.odb build/csi_engine/gpl.odb
+early: build/csi_lane/place.odb
 	signoff run signoff/csi_lane.toml --early build/csi_lane/place.odb --out $(SIGNOFF_OUT)/csi_lane.early
-	signoff run signoff/csi_engine.toml --early build/csi_engine/gpl.odb --out $(SIGNOFF_OUT)/csi_engine.early
 
 ci: model bench ci-flow early
 

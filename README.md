@@ -56,7 +56,7 @@ the project's sign-off and judges every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI sets `NUM_CORES=12`): model tests, sign-off's lock, design, bench and mutant checks at both levels, the lane through placement and the engine through global placement with the floorplan check, and sign-off's early checks |
+| `make ci` | the test command (CI sets `NUM_CORES=12`): model tests, sign-off's lock, design, bench and mutant checks at both levels, the lane through placement with the floorplan check, and sign-off's early checks on it. The engine's layout needs the routed lane and is left to `make signoff` |
 | `make signoff` | both levels from synthesis to GDS, the lane first, then a full sign-off run of each (`--record`), then the own checks below; fails if any of them fails |
 | `make gds-csi_lane`, `make gds-csi_engine` | a level through routing, extraction and GDS |
 | `make runs/csi_lane_final.png` | the layout picture above |
@@ -69,9 +69,10 @@ the project's sign-off and judges every level.
 
 Builds go to `build/`, which may be a link to a cache folder. Every stage
 saves its database and reruns only when the content of its inputs changes.
-`make ci` builds both levels from an empty `build/`. In a fresh clone on
-this machine it took 51 minutes with `NUM_CORES=12`, most of it in the
-engine's global placement, and CI's own run took 3,157 s. `make signoff`
+`make ci` builds from an empty `build/`. Before the engine's placement was
+taken out of it, a fresh clone on this machine took 51 minutes with
+`NUM_CORES=12` and CI's own run took 3,157 s; the lighter target has not
+been timed yet. `make signoff`
 from an empty `build/` has not been run in one piece yet.
 
 ## Documents
