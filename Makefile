@@ -186,7 +186,7 @@ runs/%_final.png: build/%/final.odb flow/scripts/image.tcl
 
 # Checks
 # model: the reference model's own tests. bench: sign-off's lock, design,
-# bench and mutant checks at both levels. early: sign-off's constraint and tap
+# bench, coverage and mutant checks at both levels. early: sign-off's constraint and tap
 # checks on the lane's placed database. The engine's floorplan needs the
 # routed lane's abstract, so the engine's layout is left to make signoff.
 SIGNOFF_OUT := build/signoff-ci
@@ -196,8 +196,8 @@ model:
 	python3 -m pytest -q model/tests
 
 bench:
-	signoff run signoff/csi_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/csi_lane
-	signoff run signoff/csi_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/csi_engine
+	signoff run signoff/csi_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/csi_lane
+	signoff run signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/csi_engine
 
 early: build/csi_lane/place.odb
 	signoff run signoff/csi_lane.toml --early build/csi_lane/place.odb --out $(SIGNOFF_OUT)/csi_lane.early

@@ -34,7 +34,8 @@ First review
        running and forces every root gate open. The lanes' ``rst_n`` comes
        from a flop on the ungated clock.
      - ``core_reset``, gate-level runs from random starts
-     - open: ``core_reset`` passes; gate-level runs not yet made
+     - open: ``core_reset`` passes, and the lane's gate-level runs in
+       sign-off pass (r08); the engine's gate-level runs are not yet made
    * - 2
      - A reset of one domain alone fires or hangs a toggle crossing: a
        fabric reset clears the start toggle and the core starts on default
@@ -89,7 +90,9 @@ First review
        are early to cover the 50 ps input hold, and the remaining hold
        buffers are counted.
      - placed and clock-tree runs
-     - open: placed, no clock tree yet
+     - open: in the engine's clock tree test runs (r09) the SRAM clocks
+       came up to 89 ps late instead of 60 ps early, and 907 SRAM input
+       pins needed hold repair; no routed engine yet
    * - 8
      - Registering ``rpt_ready`` or the AHB control inputs breaks the
        handshakes (a lost or repeated beat, a stale read, a wait state on

@@ -56,7 +56,7 @@ the project's sign-off and judges every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI sets `NUM_CORES=12`): model tests, sign-off's lock, design, bench and mutant checks at both levels, the lane through placement with the floorplan check, and sign-off's early checks on it. The engine's layout needs the routed lane and is left to `make signoff` |
+| `make ci` | the test command (CI sets `NUM_CORES=12`): model tests, sign-off's lock, design, bench, coverage and mutant checks at both levels, the lane through placement with the floorplan check, and sign-off's early checks on it. The engine's layout needs the routed lane and is left to `make signoff` |
 | `make signoff` | both levels from synthesis to GDS, the lane first, then a full sign-off run of each (`--record`), then the own checks below; fails if any of them fails |
 | `make gds-csi_lane`, `make gds-csi_engine` | a level through routing, extraction and GDS |
 | `make runs/csi_lane_final.png` | the layout picture above |
