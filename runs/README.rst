@@ -3,7 +3,7 @@ Runs
 ====
 
 Every flow run that decided something, in order. r05 ran the RTL of commit
-42ace73, r06 that of f5e3ecd, r07 a fresh clone of aaf10db, and r08 and r09
+42ace73, r06 that of f5e3ecd, r07 a fresh clone of aaf10db, and r08 to r10
 the RTL of 5f53337. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold
 at the fast corner, both with ideal clocks until a clock tree exists and on extracted
@@ -21,8 +21,9 @@ r04    csi_engine  global place      stopped                                    
 r05    csi_lane    placement         0        0          -9.9                        3,775 (60%)      ``r05_lane_compress.rst``
 r06    csi_engine  placement         0        0          -12.1                       32,722 (55%)     ``r06_engine_placed.rst``
 r07    csi_engine  placement         0        0          -12.1                       32,676 (55%)     ``r06_engine_placed.rst``
-r08    csi_lane    sign-off          0        0          +5.7       none      0      4,044 (65%)      ``r08_lane_full_pass.rst``, SIGNOFF PASS
-r09    csi_engine  clock tree        0        0          -146.5                                       ``r09_engine_tree.rst``, test runs
+r08    csi_lane    sign-off          0        0          +5.7       not read  0      4,044 (65%)      ``r08_lane_full_pass.rst``, SIGNOFF PASS
+r09    csi_engine  clock tree        +0.15               -146.5                                       ``r09_engine_tree.rst``, test runs
+r10    csi_engine  global route      -125.7   -1,259.6   +9.7       not read         34,369 (57%)     ``r10_engine_full_pass.rst``
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening

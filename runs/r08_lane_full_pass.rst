@@ -50,8 +50,8 @@ Stage     Result
 place     2 chains of 1,871 and 1,870 flops stitched, WNS 0, hold -9.9 ps
 cts       insertion 245.1 ps mean, skew 23.7 ps (slow), 1,716 hold
           buffers, setup +60.2 ps, hold +8.8 ps
-grt       347 more hold buffers, setup +26.9 ps, hold +9.8 ps, no
-          overflow reported
+grt       347 more hold buffers, setup +26.9 ps, hold +9.8 ps (the
+          router's overflow summary was not printed)
 route     0 violations after the router's iterations
 final     setup +47.3 ps, hold +5.7 ps on extracted parasitics,
           insertion 237.4 ps mean, skew 29.1 ps

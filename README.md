@@ -13,8 +13,8 @@ interference that is left. It is built as an ASAP7 hard macro at
 **Status: the lane is signed off, the engine is not.** `csi_lane` has been
 through scan stitching, clock tree, routing and GDS, and its full sign-off
 run gives SIGNOFF PASS (run r08). The engine has been through the same
-flow up to its clock tree in test runs only (r09), and has no routed
-layout or full sign-off run yet. The engine is also over its cell ceiling
+flow up to global route (r10), with setup still short by 125.7 ps on its
+input port paths, and has no routed layout or full sign-off run yet. The engine is also over its cell ceiling
 (see below). The engine's placed layout of r07 is in
 `runs/csi_engine_place.png`.
 
@@ -22,9 +22,9 @@ layout or full sign-off run yet. The engine is also over its cell ceiling
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 904.2 ps, WNS >= 0 at sign-off | lane +47.3 ps (sign-off, extracted); engine +1.3 ps placed, ideal clocks | r08 at 6647ea1, r07 at aaf10db |
+| Core clock, setup at SS with OCV | 904.2 ps, WNS >= 0 at sign-off | lane +47.3 ps (sign-off, extracted); engine -125.7 ps after global route, all on `re_data` and `ch_data` port paths | r08 at 6647ea1, r10 at 6647ea1 |
 | Fabric clock | 2.5 ns | engine +775.0 ps placed, ideal clocks | r07 at aaf10db |
-| Hold at FF | >= 0 | lane +5.7 ps (sign-off); engine -146.5 ps before repair in the tree test runs | r08 at 6647ea1, r09 |
+| Hold at FF | >= 0 | lane +5.7 ps (sign-off); engine +9.7 ps after global route, with 15,767 hold buffers | r08 at 6647ea1, r10 at 6647ea1 |
 | Modes | func and 100 MHz shift | lane passes both in sign-off (shift setup +5,720 ps); engine SDCs pass the early checks | r08 at 6647ea1, early runs at 63f9d2c |
 | Port budgets | 410, 450 ps; AHB 1.25 / 1.1 ns | in the SDC; lane port skew 9.6 ps | r08 at 6647ea1 |
 | DRC, LVS, antenna | clean | lane 0 DRC, LVS pass, no antenna rules in the kit; engine not routed | r08 at 6647ea1 |
