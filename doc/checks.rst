@@ -101,6 +101,11 @@ SLVT share                    27.3% (37,480 of 137,355)    engine ``place.odb``,
 Flops behind clock gates      96.9% (18,590 of 19,194)     the same
 ============================  ===========================  ==========================================
 
+At commit 6205617 the same script read the engine after global route in
+r10 and the routed lane of r08: SLVT 25.8% (40,204 of 156,100 cells, the
+hold buffers included) and 96.9% of flops behind clock gates, with the
+starting utilizations unchanged.
+
 The engine has 81,703 cells and 11,712 flops, and each lane 27,826 cells
 (its clock tree included) and 3,741 flops. Every lane flop is gated,
 either by a fine gate inside the lane or by the lane's root gate. The 604

@@ -177,9 +177,10 @@ The lane takes 5 to 7 minutes, nearly all of it in ``vvp``.
 Results
 =======
 
-The lane has been stitched and routed. The engine has been stitched and
-placed, but no engine chain has been simulated yet. All runs below used seed 1 and 3,806 shift cycles. The
-netlists were built with the flow scripts of commit b88c8ac. The two ``cts.v`` netlists were written with ``write_verilog``
+The lane has been stitched and routed, the engine stitched and placed.
+All runs below used seed 1. The first seven netlists were built with the
+flow scripts of commit b88c8ac and shifted for 3,806 cycles, before the
+stitching fix. The last two come from the fixed stitching of 6647ea1. The two ``cts.v`` netlists were written with ``write_verilog``
 from two successive builds of ``build/csi_lane/cts.odb``.
 
 =====================================  =======================================================
@@ -198,8 +199,15 @@ second ``cts.v`` as written            FAIL, as ``place.v``.
 (a32d2275ea57)
 ``final.v`` without the two stale      PASS, with the same lengths and delays.
 buffers (d43eda4e693d)
-``build/csi_engine/place.v``           not run
+``build/csi_lane/final.v`` of r08      PASS, chain 0 (1,871) inverted, chain 1 (1,870) not.
+(5f5f05aba678)
+``build/csi_engine/place.v`` of r10    PASS, every chain. Chains 0 to 5 are 2,710 long, 6 is
+(fbc61ac51cff), lanes from r08         2,704 and 7 (``hclk``) 230, none inverted. 5,484 shift
+                                       cycles, 57 minutes in Icarus.
 =====================================  =======================================================
+
+The engine's routed netlist has not been simulated, since the engine has
+not been routed yet.
 
 The lane fails on a real fault of the stitched netlist. The lane's
 ``scan_out`` ports were tied low in the RTL, which left a ``TIELOx1`` and

@@ -28,15 +28,15 @@ input port paths, and has no routed layout or full sign-off run yet. The engine 
 | Modes | func and 100 MHz shift | lane passes both in sign-off (shift setup +5,720 ps); engine SDCs pass the early checks | r08 at 6647ea1, early runs at 63f9d2c |
 | Port budgets | 410, 450 ps; AHB 1.25 / 1.1 ns | in the SDC; lane port skew 9.6 ps | r08 at 6647ea1 |
 | DRC, LVS, antenna | clean | lane 0 DRC, LVS pass, no antenna rules in the kit; engine not routed | r08 at 6647ea1 |
-| Outline, starting utilization | about 1.5:1 at 54% | engine 299.38 x 200.07 um core at 54.0%; lane 60.0% | `scripts/layout_figures.py` at 6647ea1 |
+| Outline, starting utilization | about 1.5:1 at 54% | engine 299.38 x 200.07 um core at 54.0%; lane 60.0% | `scripts/layout_figures.py` at 6205617 |
 | Layers | signals M1 to M7, power M8 and M9 | lane signals M2 to M5, supply pins M6 | r08 at 6647ea1 |
 | Static IR drop | 3% (engine 2.5%, lane 0.5%) | lane 0.32% (2.21 mV); engine not measured | r08 at 6647ea1 |
 | Power | | lane 13.84 mW on the workload, typical | r08 at 6647ea1 |
-| SLVT share | <= 35% of cells over all levels | 27.3% (placed engine and lane) | `scripts/layout_figures.py` at 5f53337 |
+| SLVT share | <= 35% of cells over all levels | 25.8% (engine after global route, lane routed) | `scripts/layout_figures.py` at 6205617 |
 | Idle lane power | <= 12% of its full load | 1.20% (routed lane of the run before r08) | `scripts/idle_power.py` at 6647ea1 |
 | Idle power | <= 12% of full load | not measured: the engine bench does not build against the gate netlist | `doc/power.rst` |
-| Flops behind clock gates | >= 92% | 96.9% (placed engine and lane) | `scripts/layout_figures.py` at 5f53337 |
-| Scan chains | every chain shifts | lane 2 chains pass; engine not simulated | `scripts/scan_shift.py` at 6647ea1 |
+| Flops behind clock gates | >= 92% | 96.9% (engine after global route, lane routed) | `scripts/layout_figures.py` at 6205617 |
+| Scan chains | every chain shifts | lane 2 chains pass on the routed netlist; engine 8 chains pass on the placed netlist (r10) | `scripts/scan_shift.py` at 6647ea1 |
 | Reset to known outputs | no unknown control output | pass on the synthesized netlists | `scripts/xcheck.sh` at 6647ea1 |
 | Cells | about 50,000 over all levels | lane 25,456 synthesized, 27,824 placed; engine 82,436 after scan; total about 133,000 | r08, r07 |
 | Engine cell ceiling (locked) | 46,000, synthesis at most 69,000 | 82,455 synthesized: over | synthesis of the RTL at 5f6ba9e |
