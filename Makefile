@@ -4,6 +4,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 NUM_CORES := 4
+# Placement, tree and routing results repeat exactly only at a fixed thread
+# count, so each level's openroad stages run at their own.
+csi_lane_THREADS := 8
+csi_engine_THREADS := 6
 export TMPDIR := /tmp
 export FLOW_HOME
 
@@ -39,6 +43,18 @@ csi_lane_TYPICAL_LIBS := $(TYPICAL_CELL_LIBS)
 csi_lane_LEFS := $(CELL_LEFS)
 csi_engine_SLOW_LIBS := $(SLOW_CELL_LIBS) $(SRAM_LIBS) build/csi_lane/csi_lane_slow.lib
 csi_engine_FAST_LIBS := $(FAST_CELL_LIBS) $(SRAM_LIBS) build/csi_lane/csi_lane_fast.lib
+
+# Early lane views
+# The engine is floorplanned and placed against lane views written from the
+# placed lane, so that it need not wait for the lane's route. From the clock
+# tree on it reads the routed lane's views.
+LANE_EARLY_LIBS := build/csi_lane/early/csi_lane_slow.lib build/csi_lane/early/csi_lane_fast.lib
+EARLY_STAGES := floorplan pdn gpl place
+csi_lane_EARLY_SLOW_LIBS := $(csi_lane_SLOW_LIBS)
+csi_lane_EARLY_FAST_LIBS := $(csi_lane_FAST_LIBS)
+csi_engine_EARLY_SLOW_LIBS := $(SLOW_CELL_LIBS) $(SRAM_LIBS) build/csi_lane/early/csi_lane_slow.lib
+csi_engine_EARLY_FAST_LIBS := $(FAST_CELL_LIBS) $(SRAM_LIBS) build/csi_lane/early/csi_lane_fast.lib
+stage_libs = $($(2)_$(if $(filter $(EARLY_STAGES),$(3)),EARLY_)$(1)_LIBS)
 csi_engine_LEFS := $(CELL_LEFS) $(SRAM_LEFS) build/csi_lane/csi_lane.lef
 
 # Stage inputs, hashed by content
@@ -48,18 +64,22 @@ csi_lane_RTL = $(sort $(wildcard rtl/csi_lane*.sv)) rtl/csi_cg.sv
 csi_engine_RTL = $(sort $(wildcard rtl/*.sv))
 synth_INPUTS = $($*_RTL) flow/$*/config.mk flow/scripts/synth.tcl constraints/$*.sdc
 floorplan_INPUTS = build/$*/synth.digest flow/scripts/load.tcl flow/scripts/floorplan.tcl \
-	flow/scripts/scan.tcl flow/$*/floorplan.tcl constraints/$*.sdc $(if $(filter csi_engine,$*),$(LANE_LEF))
+	flow/scripts/scan.tcl flow/$*/floorplan.tcl constraints/$*.sdc \
+	$(if $(filter csi_engine,$*),$(LANE_LEF) $(LANE_EARLY_LIBS))
 pdn_INPUTS = build/$*/floorplan.digest flow/scripts/pdn.tcl flow/$*/pdn.tcl
 gpl_INPUTS = build/$*/pdn.digest flow/scripts/gpl.tcl
 place_INPUTS = build/$*/gpl.digest flow/scripts/place.tcl flow/scripts/stitch.tcl \
 	$(if $(filter csi_engine,$*),build/csi_lane/scan_chains.json)
 cts_INPUTS = build/$*/place.digest flow/scripts/cts.tcl flow/scripts/clock_report.tcl \
-	$(if $(filter csi_engine,$*),$(LANE_LIBS) build/csi_lane/clock.txt)
+	$(if $(filter csi_engine,$*),flow/scripts/port_clocks.tcl $(LANE_LIBS) build/csi_lane/clock.txt)
 grt_INPUTS = build/$*/cts.digest flow/scripts/grt.tcl
 route_INPUTS = build/$*/grt.digest flow/scripts/drt.tcl
 final_INPUTS = build/$*/route.digest flow/scripts/final.tcl flow/scripts/clock_report.tcl
 gds_INPUTS = build/$*/final.digest $(if $(filter csi_engine,$*),build/csi_lane/final.gds)
-views_INPUTS = build/csi_lane/final.digest flow/scripts/views.tcl constraints/csi_lane.sdc
+views_INPUTS = build/csi_lane/final.digest flow/scripts/views.tcl constraints/csi_lane.sdc \
+	flow/scripts/abstract.tcl $(LANE_LEF)
+early_INPUTS = build/csi_lane/place.digest flow/scripts/views.tcl constraints/csi_lane.sdc
+lef_INPUTS = build/csi_lane/gpl.digest flow/scripts/lane_lef.tcl flow/scripts/abstract.tcl
 
 define digest
 	@mkdir -p $(@D)
@@ -72,8 +92,8 @@ define openroad_stage
 	@echo "openroad $(1) $*"
 	@DESIGN=$* OUT=build/$* \
 	LANE_SCAN_CHAINS=build/csi_lane/scan_chains.json LANE_CLOCK=build/csi_lane/clock.txt \
-	SLOW_LIBS="$($*_SLOW_LIBS)" FAST_LIBS="$($*_FAST_LIBS)" CELL_LEFS="$($*_LEFS)" \
-	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/$(1).tcl \
+	SLOW_LIBS="$(call stage_libs,SLOW,$*,$(1))" FAST_LIBS="$(call stage_libs,FAST,$*,$(1))" CELL_LEFS="$($*_LEFS)" \
+	openroad -no_init -no_splash -threads $($*_THREADS) -exit flow/scripts/$(1).tcl \
 		> build/$*/$(1).log 2>&1 || (tail -5 build/$*/$(1).log; false)
 endef
 
@@ -124,7 +144,7 @@ build/%/$(1).odb: build/%/$(1).digest
 endef
 $(foreach stage,$(STAGES) final,$(eval $(call stage_rules,$(stage))))
 
-build/csi_engine/floorplan.digest: $(LANE_LEF)
+build/csi_engine/floorplan.digest: $(LANE_LEF) $(LANE_EARLY_LIBS)
 build/csi_engine/place.digest: build/csi_lane/place.odb
 build/csi_engine/cts.digest: $(LANE_LIBS) build/csi_lane/cts.odb
 
@@ -143,12 +163,37 @@ build/%/final.gds: build/%/gds.digest
 		-rd layer_map='' \
 		-r $(FLOW_HOME)/util/def2stream.py >> build/$*/gds.log 2>&1 || (tail -20 build/$*/gds.log; false)
 
-# Lane views, one session per corner
+# Lane abstract, from the lane's global placement
+# It depends on the outline, the grid and the pins, which the gpl stage
+# places, so the engine's floorplan and placement can go on while the lane
+# is routed. The views stage checks that the routed lane gives the same
+# abstract.
+build/csi_lane/lef.digest: build/csi_lane/gpl.odb FORCE
+	$(call digest,lef)
+
+$(LANE_LEF): build/csi_lane/lef.digest
+	LEF_SOURCE=build/csi_lane/gpl.odb LEF_OUT=$@ OUT=build/csi_lane CELL_LEFS="$(csi_lane_LEFS)" \
+		openroad -no_init -no_splash -exit flow/scripts/lane_lef.tcl \
+		> build/csi_lane/lef.log 2>&1 || (tail -5 build/csi_lane/lef.log; false)
+
+build/csi_lane/early.digest: build/csi_lane/place.odb FORCE
+	$(call digest,early)
+
+$(LANE_EARLY_LIBS) &: build/csi_lane/early.digest
+	@mkdir -p build/csi_lane/early
+	@for corner in slow fast; do \
+		VIEW_CORNER=$$corner VIEW_DB=build/csi_lane/place.odb OUT=build/csi_lane/early \
+		CELL_LEFS="$(csi_lane_LEFS)" SLOW_LIBS="$(csi_lane_SLOW_LIBS)" FAST_LIBS="$(csi_lane_FAST_LIBS)" \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/views.tcl \
+			> build/csi_lane/early/views_$$corner.log 2>&1 || { tail -5 build/csi_lane/early/views_$$corner.log; exit 1; }; \
+	done
+
+# Lane timing views, one session per corner
 # The typical view is for sign-off, which times the top at every corner.
-build/csi_lane/views.digest: build/csi_lane/final.odb FORCE
+build/csi_lane/views.digest: build/csi_lane/final.odb $(LANE_LEF) FORCE
 	$(call digest,views)
 
-$(LANE_VIEWS) &: build/csi_lane/views.digest
+$(LANE_LIBS) &: build/csi_lane/views.digest
 	@for corner in slow fast typical; do \
 		VIEW_CORNER=$$corner OUT=build/csi_lane CELL_LEFS="$(csi_lane_LEFS)" \
 		SLOW_LIBS="$(csi_lane_SLOW_LIBS)" FAST_LIBS="$(csi_lane_FAST_LIBS)" \

@@ -7,8 +7,10 @@ hardened once and placed ``N_LANES`` times in ``csi_engine`` as a macro,
 next to the nine SRAMs. Each level goes through the same stages: synthesis
 in OpenROAD-flow-scripts with our own Yosys script, then our own openroad
 stages from floorplan to the final database, and a GDS merged by KLayout.
-The lane's LEF abstract and Liberty views are written from its routed and
-extracted database before the engine's clock tree is built.
+The lane's LEF abstract is written from its global placement, and its Liberty
+views from its placed database for the engine's placement and from its
+routed and extracted database for the engine's clock tree and everything
+after it.
 
 Stages
 ======
@@ -36,7 +38,9 @@ route       ``flow/scripts/drt.tcl``            ``route.odb``          detailed 
 final       ``flow/scripts/final.tcl``          ``final.odb``,         fill, DEF, netlist, extraction, timing
                                                 ``final.spef``
 gds         KLayout ``def2stream.py``           ``final.gds``          cells, SRAM stubs and lane GDS merged
-views       ``flow/scripts/views.tcl``          lane LEF, Liberty      lane only, one corner per session
+lef         ``flow/scripts/lane_lef.tcl``       lane LEF               lane only, abstract from ``gpl.odb``
+early       ``flow/scripts/views.tcl``          ``early/*.lib``        lane only, views of the placed lane
+views       ``flow/scripts/views.tcl``          lane Liberty           lane only, one corner per session
 ==========  ==================================  =====================  =============================================
 
 The level's own floorplan and grid live in ``flow/<level>/floorplan.tcl``
@@ -45,11 +49,12 @@ down to the engine's GDS, the lane first. ``make ci-flow`` runs the lane
 through placement and the engine through global placement, then
 ``scripts/check_floorplan.py`` on both.
 
-The engine's floorplan depends on the lane's LEF, its placement on the
-lane's scan chains, and its clock tree on the lane's Liberty views and
-measured insertion delay, each by content. The lane's pins and outline are
-fixed at its global placement, so a change in the lane's routing reruns the
-engine only from its clock tree on.
+The engine's floorplan depends on the lane's LEF and early views, its
+placement on the lane's scan chains, and its clock tree on the lane's
+routed views and measured insertion delay, each by content. The lane's
+pins and outline are fixed at its global placement, so a change in the lane's
+routing reruns the engine only from its clock tree on, and the engine can
+be floorplanned and placed while the lane is still routed.
 
 Synthesis
 ---------
@@ -201,9 +206,28 @@ synthesis adds fine gates below them. The cts stage works in this order:
    ``clock.txt``, so the lane registers and the engine registers see the
    same edge. For an SRAM it is 60 ps ahead of the registers, which helps
    its 50 ps input hold and gives the read path that time.
-5. The constraints are read again with ``::clock_tree_built`` set, so that
+   The macro's own pin load and wire make it later than the net it joins,
+   so the miss is measured once the pins are hung, and every macro off by
+   more than 10 ps is hung again against a target moved by its miss.
+5. In the engine, the registers on port paths (in the fan-out of an input
+   other than clocks, resets and test pins, or in the fan-in of an output)
+   are brought to their clock's mean register arrival
+   (``flow/scripts/port_clocks.tcl``). Those that miss it by more than
+   10 ps are grouped by their leaf net, at most 12 to a group, and each
+   group gets its own SLVT ``BUFx8`` at its centre, fed from the tree net
+   within 100 um whose arrival leaves the buffer to meet the mean. The
+   miss is measured, the feed chosen again against a corrected target, and
+   the better of the two kept. The input hold budget is 0 against the
+   mean, so a port register clocked late needed that much delay on its
+   input. The engine's first tree put the ``re_data`` registers on a leaf
+   96 ps after the mean, and hold repair gave them chains of up to nine
+   buffers that then failed setup at the slow corner. Moving the
+   registers straight onto earlier tree nets was tried first, and the
+   added load made those nets up to 119 ps late. The lane's port
+   registers sit within 12 ps of its mean as built and are left alone.
+6. The constraints are read again with ``::clock_tree_built`` set, so that
    the port budgets count from the mean clock arrival of the tree.
-6. Setup is repaired, then hold with a 10 ps margin, because flat timing
+7. Setup is repaired, then hold with a 10 ps margin, because flat timing
    reads a block's hold a few ps worse than the block alone.
 
 ``clock_report.tcl`` writes the insertion delay and skew at the level's
@@ -364,11 +388,20 @@ Lane views
 The lane's Liberty is written from ``final.odb`` and ``final.spef`` with
 propagated clocks, in one openroad session per corner, so each view has its
 own corner's clock-to-output and the clock pin's insertion delay as
-``min_clock_tree_path`` and ``max_clock_tree_path``. The abstract LEF
-widens every obstruction to the whole die. The lane's routing then cannot
-move the engine's floorplan, which depends on the LEF by content. (In one
-run the lowest wire of the lane moved the obstruction edge by 36 nm, and
-the engine had to be placed again.)
+``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+The engine's floorplan and placement use early views, written the same way
+from the placed lane with estimated wires and an ideal clock. They only
+steer the engine's timing-driven placement and repair. The engine's clock
+tree and every stage after it read the routed views.
+
+The abstract LEF is written from the lane's ``gpl.odb``, where its pins
+are placed, and widens every obstruction to the whole die. The grid already
+occupies M1 to M6, so the abstract depends on the outline and pins only. (In one run the lowest wire
+of the lane moved an obstruction edge by 36 nm, and the engine had to be
+placed again.) The views stage writes the abstract again from the routed
+lane and stops if it differs. It did so once, when the abstract was still
+taken from the grid database, before the pins were placed.
 
 Open points
 ===========

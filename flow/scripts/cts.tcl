@@ -81,14 +81,10 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Macro clock arrivals
-# A lane is hung where the tree's arrival plus the lane's own insertion
-# delay meets the mean register arrival, so lane and engine registers see
-# the same edge. An SRAM is hung about 60 ps ahead of the registers, which
-# helps its 50 ps input hold and gives its long read path that time.
-# A pin moves only within the buffered tree of its own clock gate, so
-# gating is kept. Where the gate clocks nothing but the macro, as for a
-# lane's gate, the gate itself is moved within the tree above it.
+# Clock pins hung at a chosen arrival
+# After the tree, the clock pins of macros and of port registers are moved
+# to the tree net whose arrival meets a target. A pin moves only within the
+# buffered tree of its own clock gate, so gating is kept.
 proc buffer_driven {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -123,9 +119,86 @@ proc net_arrival {net} {
         return 0.0
     }
     set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-    return [get_property [get_pins $name] arrival_max_rise]
+    return [get_property [sta::find_pin $name] arrival_max_rise]
 }
 
+proc tree_root {net} {
+    while {[set buffer [buffer_driven $net]] ne ""} {
+        set net [[$buffer findITerm A] getNet]
+    }
+    return $net
+}
+
+# Tree nets of a root with their drivers' places and arrivals, kept so that
+# many pins of one gate's tree cost one timing query a net
+proc tree_nets {root} {
+    global tree_cache
+    set key [$root getName]
+    if {![info exists tree_cache($key)]} {
+        set nets {}
+        foreach net [buffer_tree $root] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            lassign [[$driver getInst] getLocation] x y
+            lappend nets [list $net $x $y [net_arrival $net]]
+        }
+        set tree_cache($key) $nets
+    }
+    return $tree_cache($key)
+}
+
+# The tree net driven within reach of the pin whose arrival, with the wire
+# to the pin at 0.25 ps/um (about what M5 with repair buffers gives), comes
+# closest to the target. A net beyond reach counts its distance as error.
+proc nearest_arrival {root pin_box target reach} {
+    set best ""
+    set best_error 1e9
+    foreach entry [tree_nets $root] {
+        lassign $entry net x y arrival
+        set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / 1000.0}]
+        set error [expr {abs($arrival + 0.25 * $distance - $target) + ($distance > $reach ? $distance : 0.0)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    return [list $best $best_error]
+}
+
+proc pin_arrival {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    return [get_property [sta::find_pin $name] arrival_max_rise]
+}
+
+proc mean_register_arrival {clock} {
+    set late {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set cell [[[$pin instance] cell] name]
+        if {[string match fakeram* $cell] || $cell eq "csi_lane"} {
+            continue
+        }
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq $clock} {
+            lappend late [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[llength $late] == 0} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+}
+
+# Macro clock arrivals
+# A lane is hung where the tree's arrival plus the lane's own insertion
+# delay meets the mean register arrival, so lane and engine registers see
+# the same edge. An SRAM is hung about 60 ps ahead of the registers, which
+# helps its 50 ps input hold and gives its long read path that time. Where
+# the gate clocks nothing but the macro, as for a lane's gate, the gate
+# itself is moved within the tree above it. The pin's own load and wire
+# make it later than the net it joins, so after a first choice the miss is
+# measured and the choice made again against a target moved by that miss.
 if {[llength $macro_pins] > 0} {
     set lane_insertion 0.0
     if {[info exists ::env(LANE_CLOCK)]} {
@@ -138,16 +211,9 @@ if {[llength $macro_pins] > 0} {
         close $channel
     }
     set sram_lead 60.0
+    set register_mean [mean_register_arrival clk]
 
-    set register_late {}
-    foreach pin [sta::all_registers -clock_pins] {
-        set clocks [get_property $pin clocks]
-        if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk"} {
-            lappend register_late [get_property $pin arrival_max_rise]
-        }
-    }
-    set register_mean [expr {[tcl::mathop::+ {*}$register_late] / [llength $register_late]}]
-
+    set hung {}
     foreach entry $macro_pins {
         lassign $entry inst mover source_name
         if {[[$inst getMaster] getName] eq "csi_lane"} {
@@ -166,42 +232,46 @@ if {[llength $macro_pins] > 0} {
             set gate [$mover getInst]
             set gate_delay [expr {[net_arrival [[$gate findITerm GCLK] getNet]] - [net_arrival $gate_net]}]
             set target [expr {$target - $gate_delay}]
+            set aim [expr {$target + $gate_delay}]
+        } else {
+            set aim $target
         }
-
-        # Root of the buffered tree that holds the pin's net
-        set root $gate_net
-        while {[set buffer [buffer_driven $root]] ne ""} {
-            set root [[$buffer findITerm A] getNet]
-        }
-
-        # Tree nets driven within 100 um of the pin are candidates. The wire
-        # to the pin is counted at 0.25 ps/um, about what M5 with repair
-        # buffers gives, so that the pin's arrival meets the target.
-        set pin_box [$mover getBBox]
-        set best ""
-        set best_error 1e9
-        foreach net [buffer_tree $root] {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                continue
-            }
-            set location [[$driver getInst] getLocation]
-            set distance [expr {(abs([lindex $location 0] - [$pin_box xMin]) + abs([lindex $location 1] - [$pin_box yMin])) / 1000.0}]
-            set error [expr {abs([net_arrival $net] + 0.25 * $distance - $target) + ($distance > 100.0 ? $distance : 0.0)}]
-            if {$error < $best_error} {
-                set best $net
-                set best_error $error
-            }
-        }
+        set root [tree_root $gate_net]
+        lassign [nearest_arrival $root [$mover getBBox] $target 100.0] best best_error
         $mover disconnect
         $mover connect $best
-        puts [format "macro clock: %s %s on %s, target %.1f ps, off by %.1f ps" \
-            [$inst getName] [[$mover getInst] getName] [$best getName] $target $best_error]
+        lappend hung [list $inst $mover $root $target $aim]
+    }
+
+    # Second choice against the measured miss at the macro's own pin
+    estimate_parasitics -placement
+    set misses {}
+    foreach entry $hung {
+        lassign $entry inst mover root target aim
+        lappend misses [expr {[pin_arrival [$inst findITerm clk]] - $aim}]
+    }
+    foreach entry $hung miss $misses {
+        lassign $entry inst mover root target aim
+        if {abs($miss) > 10.0} {
+            lassign [nearest_arrival $root [$mover getBBox] [expr {$target - $miss}] 100.0] best best_error
+            $mover disconnect
+            $mover connect $best
+        }
+        puts [format "macro clock: %s %s on %s, target %.1f ps, first miss %.1f ps" \
+            [$inst getName] [[$mover getInst] getName] [[$mover getNet] getName] $aim $miss]
     }
 
     # Long clock wires left by the hookup get buffers
     estimate_parasitics -placement
     repair_clock_nets
+    estimate_parasitics -placement
+}
+
+# Port registers at the mean arrival
+# The lane's port registers sit within 12 ps of its mean as built, so only
+# the engine moves them.
+if {$design eq "csi_engine"} {
+    source flow/scripts/port_clocks.tcl
 }
 
 # Port budgets follow the tree

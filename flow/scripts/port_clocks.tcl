@@ -1,0 +1,159 @@
+# Port registers at the mean arrival
+# Port budgets count from the mean clock arrival at the registers, and the
+# input hold budget is 0 against it. A port register clocked later than the
+# mean needs that much delay on its input for hold, and one clocked earlier
+# loses it from its input's setup budget. Test and reset inputs, which
+# reach every register, are left out.
+set port_registers {}
+set free_inputs {clk hclk scan_en test_mode rst_n hresetn}
+set inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] ni $free_inputs} {
+        lappend inputs $port
+    }
+}
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    dict set port_registers [$inst getName] $inst
+}
+
+proc register_clock {name} {
+    set clocks [get_property [sta::find_pin $name/CLK] clocks]
+    if {[llength $clocks] != 1} {
+        return ""
+    }
+    return [get_name [lindex $clocks 0]]
+}
+
+set means {}
+foreach clock {clk hclk} {
+    dict set means $clock [mean_register_arrival $clock]
+}
+
+# Port registers that miss their clock's mean by more than 10 ps are
+# grouped by the leaf net they hang on, at most 12 to a group. Each group
+# gets a buffer of its own at its centre, fed from the tree net whose
+# arrival leaves the buffer to meet the mean. Moving the registers straight
+# onto earlier tree nets was tried first, and the added load made those
+# nets up to 119 ps late. As for the macros, the miss is measured and the
+# feed chosen again, twice.
+set groups {}
+dict for {name inst} $port_registers {
+    set clock [register_clock $name]
+    if {$clock eq ""} {
+        continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {abs([pin_arrival $iterm] - [dict get $means $clock]) > 10.0} {
+        dict lappend groups [list [[$iterm getNet] getName] $clock] $name
+    }
+}
+
+array unset tree_cache
+set buffer_delay 20.0
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set feeds {}
+set index 0
+dict for {key names} $groups {
+    lassign $key net_name clock
+    for {set first 0} {$first < [llength $names]} {incr first 12} {
+        set members [lrange $names $first [expr {$first + 11}]]
+        set x 0
+        set y 0
+        foreach name $members {
+            set box [[[$block findInst $name] findITerm CLK] getBBox]
+            incr x [$box xMin]
+            incr y [$box yMin]
+        }
+        set buffer [odb::dbInst_create $block $buffer_master port_clock_$index]
+        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block port_clock_net_$index]
+        $branch setSigType CLOCK
+        [$buffer findITerm Y] connect $branch
+        set leaf [$block findNet $net_name]
+        [$buffer findITerm A] connect $leaf
+        foreach name $members {
+            set iterm [[$block findInst $name] findITerm CLK]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        lappend feeds [list $buffer [tree_root $leaf] [expr {[dict get $means $clock] - $buffer_delay}] $clock $members]
+        incr index
+    }
+}
+
+proc feed_buffers {feeds} {
+    foreach feed $feeds {
+        lassign $feed buffer root target
+        set input [$buffer findITerm A]
+        lassign [nearest_arrival $root [$input getBBox] $target 100.0] best best_error
+        if {[string match port_clock_net_* [$best getName]]} {
+            error "port clocks: [$buffer getName] would feed from a port branch"
+        }
+        $input disconnect
+        $input connect $best
+    }
+}
+
+proc feed_misses {feeds} {
+    global means
+    set misses {}
+    foreach feed $feeds {
+        lassign $feed buffer root target clock members
+        set arrivals [lmap name $members {get_property [sta::find_pin $name/CLK] arrival_max_rise}]
+        lappend misses [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [dict get $means $clock]}]
+    }
+    return $misses
+}
+
+# Each buffer keeps the feed with the smaller measured miss, because a
+# corrected target can lie beyond what the tree offers near the buffer.
+if {[llength $feeds] > 0} {
+    feed_buffers $feeds
+    detailed_placement
+    estimate_parasitics -placement
+    set first_misses [feed_misses $feeds]
+    set first_nets [lmap feed $feeds {[[lindex $feed 0] findITerm A] getNet}]
+    set corrected [lmap feed $feeds miss $first_misses {
+        lreplace $feed 2 2 [expr {[lindex $feed 2] - $miss}]
+    }]
+    feed_buffers $corrected
+    estimate_parasitics -placement
+    foreach feed $feeds net $first_nets first $first_misses second [feed_misses $corrected] {
+        lassign $feed buffer root target clock members
+        if {abs($first) <= abs($second)} {
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect $net
+        }
+        puts [format "port clock: %s for %d registers, miss %.1f ps, then %.1f ps" \
+            [$buffer getName] [llength $members] $first $second]
+    }
+    estimate_parasitics -placement
+    repair_clock_nets
+}
+
+# Result
+estimate_parasitics -placement
+set worst 0.0
+dict for {name inst} $port_registers {
+    set clock [register_clock $name]
+    if {$clock eq ""} {
+        continue
+    }
+    set offset [expr {[pin_arrival [$inst findITerm CLK]] - [dict get $means $clock]}]
+    if {abs($offset) > abs($worst)} {
+        set worst $offset
+    }
+}
+puts [format "port registers: %d on port paths, %d behind %d port clock buffers, worst offset from the mean %.1f ps" \
+    [dict size $port_registers] [tcl::mathop::+ 0 {*}[lmap feed $feeds {llength [lindex $feed 4]}]] \
+    [llength $feeds] $worst]
