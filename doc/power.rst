@@ -19,12 +19,12 @@ its inputs, and with its clock stopped it draws only leakage.
 The engine requirements set two limits on this, both at 12% of full load
 and both for standard cells only:
 
-========================  ==================================================  =====================================
+========================  ==================================================  ========================================
 Target                    Idle case                                           Full load
-========================  ==================================================  =====================================
-Idle engine               reset, configured, both clocks running, no START    workload run of the engine testbench
+========================  ==================================================  ========================================
+Idle engine               reset, configured, both clocks running, no START    one ``basic`` report at full stream rate
 Idle lane                 lane 1 with a lane mask of 1 while lane 0 works     ``lane_random`` run of the lane bench
-========================  ==================================================  =====================================
+========================  ==================================================  ========================================
 
 The engine figure counts the engine's own cells and the cells of both
 lanes. The nine SRAM macros are left out of both sides of the ratio.
@@ -51,14 +51,32 @@ rules, so the flow's single extraction serves the typical corner as well.
 stage while the flow is part way through. The lanes inside the engine run
 are the same lane netlist, with its parasitics read once per instance.
 
-The full-load activity comes from the existing benches compiled against the
-netlist. For the engine it is ``+test=workload +case=basic``, dumped from
-the first RE beat of the report to its last report beat, and the run ends
-there, because the debug reads that follow would dilute the figure with an
-idle engine. For the lane it is ``+case=lane_random``, dumped from the end
-of reset to the end of the bench, which must end with ``BENCH PASS``. The
-idle activity comes from our own benches in ``tb/power``:
+The lane's full-load activity comes from the lane bench compiled against
+the netlist. It runs ``+case=lane_random`` and is dumped from the end of
+reset to the end of the bench, which must end with ``BENCH PASS``. The
+engine bench cannot be built with tracing against the gate netlist (see
+Results), so the engine's full load and both idle cases come from our own
+benches in ``tb/power``:
 
+* ``csi_engine_load_tb.sv`` runs the report of the ``basic`` case the way
+  the workload test of the engine bench does. It reads ``meta.hex``,
+  ``regs.hex``, ``re.hex``, ``ch.hex`` and ``rpt.hex`` of the case, checks
+  ID and that the case enables every lane, and writes the case registers
+  and START over AHB-Lite, one transfer at a time. After 48 core cycles it
+  sends the 5,200 RE beats back to back and each of the 400 serving-channel
+  beats as soon as ``ch_ready`` has taken the one before, with
+  ``rpt_ready`` held high. The streams are plain ``always`` blocks on the
+  falling edge, with no ``fork``. The dump runs from the first RE beat to
+  the last report beat, and the run ends two cycles later, because the
+  debug reads of the engine bench would dilute the figure with an idle
+  engine. Every report beat must equal the model's, with ``rpt_last`` on
+  beat 3 only, and every stream beat must have been taken. A difference,
+  an ERROR response, an AHB transfer with no response in 256 cycles, a
+  missing or short case file, no report within 60,000 core cycles of the
+  start of the streams, or the 200 us watchdog ends the run with
+  ``LOAD FAIL`` and exit code 1. A good run prints ``LOAD PASS``. Report
+  beats are judged only while ``rst_n`` is high, because the gate-level
+  flops start at arbitrary values (see Results).
 * ``csi_engine_idle_tb.sv`` resets both domains, reads ID, writes the
   registers of the ``basic`` case over AHB-Lite as the engine bench does,
   checks that STATUS is not busy, waits 64 core cycles and then dumps 4,000
@@ -85,11 +103,10 @@ Four details of the method matter for the figures:
   second. Without this the idle lane was charged 3.4 mW of clock power for a
   clock that does not run. A clock is treated so only when the dump shows no
   change on its port after the first value.
-* The engine benches are left out of the trace by a Verilator configuration
-  file (``untraced.vlt``, written beside the builds), all but the lines of
-  the ``dut`` instance. This lets the idle bench build, but not yet the
-  engine bench (see Results). The instance lines must stay traced because
-  ``tracing_off`` also covers every instance declared under it.
+* Both engine benches are left out of the trace by a Verilator
+  configuration file (``untraced.vlt``, written beside the builds), all but
+  the lines of the ``dut`` instance. The instance lines must stay traced
+  because ``tracing_off`` also covers every instance declared under it.
 
 Running it
 ----------
@@ -104,9 +121,13 @@ each, their logs and VCD files, the OpenSTA scripts and logs, and
 ``build/power/idle_power.txt`` with the report. The Verilator builds are
 kept and reused while their inputs are unchanged, and so is a dump from
 the same binary and plusargs. A run with another idle plusarg therefore
-repeats only the idle side. The two engine builds run side by side. On a
-loaded machine each took about 12 minutes in Verilator and then 45 to 60
-minutes in the C++ compiler, most of it on one large file. A lane build
+repeats only the idle side. ``--jobs`` sets the cores of each Verilator
+build and of OpenSTA (4 by default). The two engine builds run side by
+side, so they take twice that. On a loaded machine each engine build took
+about 12 minutes in Verilator and then 45 to 60 minutes in the C++
+compiler, most of it on one large file. With ``--jobs 1`` the two builds
+of the synthesized engine took 84 and 110 minutes side by side, and the
+compiler was seen at 13 GB of memory on the large file. A lane build
 takes about 15 minutes.
 
 The script prints both powers, the ratio and the limit for each target,
@@ -120,7 +141,7 @@ Results
 -------
 
 All figures are at the typical corner, and the checkouts had uncommitted
-changes of other files at the time. Netlists written before routing have no
+changes at the time. Netlists written before routing have no
 clock tree and no wires, so they count only pin loads and are estimates.
 
 ===========  ============================================  ===========  ========  =======  ==========
@@ -128,7 +149,7 @@ Target       Netlists                                      Full load    Idle    
 ===========  ============================================  ===========  ========  =======  ==========
 Idle lane    ``csi_lane/place.v``                          8.728 mW     0.140 mW  1.60%    5f53337
 Idle lane    ``csi_lane/final.v`` with ``final.spef``      13.804 mW    0.166 mW  1.20%    b88c8ac
-Idle engine  not measured
+Idle engine  ``csi_engine/synth.v``, ``csi_lane/synth.v``  18.276 mW    1.476 mW  8.08%    d0ea455
 ===========  ============================================  ===========  ========  =======  ==========
 
 Every lane run covered 9.30 us of full load (10,294 core cycles) and 3.62 us
@@ -137,8 +158,33 @@ of idle time, and every pin had activity from the dump (87,437 pins placed,
 figure is 58% above the placed one because the clock tree and the wire
 loads are now counted.
 
-The engine bench first failed to build. Verilator stopped after about 12
-minutes with this message::
+The engine run covered 16.30 us of full load (18,029 core cycles) and
+3.62 us of idle time, and all 437,337 pins had activity from the dump. The
+netlists were the engine's synthesized netlist (82,444 cells, before scan
+insertion) and the lane's synthesized netlist, copied aside before the run
+so that the flow could not change them under it. A run from ``d718d27``
+gave the same figures. By group:
+
+==========  ======  =========  =========
+Group       Cells   Full load  Idle
+==========  ======  =========  =========
+engine      82,444  7.321 mW   1.157 mW
+``lane_0``  25,456  5.468 mW   0.160 mW
+``lane_1``  25,456  5.487 mW   0.160 mW
+SRAM        9       27.942 mW  27.935 mW
+==========  ======  =========  =========
+
+The idle lanes draw leakage alone. Of the idle engine's 1.157 mW, 0.506 mW
+is leakage and the rest is internal power of the cells on the running
+clocks. The SRAM views give a fixed internal power whether the macros are
+read or not, which is one reason they are left out of the ratio. The
+placed netlists of both levels have not been run yet.
+
+How the engine got there
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's full load was at first taken from the engine bench, which
+did not build. Verilator stopped after about 12 minutes with this message::
 
     %Error: Internal Error: tb/csi_engine_tb.sv:798:7: ../V3Localize.cpp:210: AstVarRef not under function
 
@@ -160,7 +206,8 @@ the same, with ``no_inline`` on ``csi_engine``         same internal error in V3
 
 The fault comes from tracing. The same bench traced with a small stand-in
 for the engine (two cells) builds, so the size of the netlist plays a part
-as well.
+as well. Line 798 is the ``send_ch`` call inside the ``fork`` of the
+bench's stream task.
 
 The first build that passed left the whole bench file untraced. Its idle run
 ended with ``IDLE PASS`` after 4,000 core cycles (111 s of simulation, about
@@ -171,16 +218,25 @@ ended with ``IDLE PASS`` after 4,000 core cycles (111 s of simulation, about
 Only ``lane_0`` and ``lane_1`` and a handful of engine cells were in the
 dump, because ``tracing_off`` on the bench file also removed the ``dut``
 instance declared in it. With the instance lines traced again, the idle
-bench passed Verilator but the full-load build stopped with the same
-internal error, and so did the same build with ``csi_engine`` kept from
-being inlined into the bench. The fault therefore needs the engine's own
-cells in the trace as well as the engine bench, and the engine target is not
-measured. The script stops at the full-load build and exits with 1. The
-options left to try are a change to the engine bench around the ``fork`` in
-its stream task, which is where the error points, or another Verilator
-release. At the idle speed above, the full-load run (about 19,000 core
-cycles in the window) will need at least nine minutes once it builds, and
-more with the engine busy.
+bench passed Verilator but the full-load build still stopped with the same
+internal error.
+
+The engine bench is the sign-off bench and is left as it is. The full load
+now comes from ``csi_engine_load_tb.sv``, which sends the same stimulus
+from plain ``always`` blocks. Built with the same options and the same
+``untraced.vlt`` treatment, it went through Verilator in about 9 minutes
+and through the C++ compiler without a fault. Its first gate-level run
+then stopped at the first rising edge of ``clk``::
+
+    LOAD ERROR t=0.452 ns report beat 0: got 00ffffffffffffff, expected 00000026738aaa20
+
+Verilator starts the netlist's flops at arbitrary values, and ``rpt_valid``
+read high before the synchronized reset had reached the port flops. The
+RTL run did not show it because the RTL flops start at zero. The bench now
+judges report beats only while ``rst_n`` is high, and the rebuilt bench
+passed with ``LOAD PASS``. The gate-level run took 8.0 minutes (about
+38 core cycles per second), and its window matches the RTL run to the
+cycle (140.572 ns to 16,438.788 ns).
 
 Checks that fail
 ----------------
@@ -201,9 +257,44 @@ The first three rows were run on ``csi_lane/place.v``. The first row shows
 where the idle lane's saving comes from. With the root gate open and the
 inputs still isolated, the 2,469 flops on the lane clock without a fine gate
 keep switching their clock pins, and the lane draws 72% of its full-load
-power. For the engine, the idle bench takes ``+start=1`` to write START after
-configuring, which opens the root gates and makes the run a busy one. That
-case has not been run yet.
+power.
+
+For the engine, the idle bench takes ``+start=1`` to write START after
+configuring. This opens the root gates, and with the streams quiet the
+engine waits for its first RE beat with every unit and lane clocked. On
+the synthesized netlists (``d0ea455``) each lane then drew 3.346 mW instead
+of 0.160 mW, and the engine 2.262 mW instead of 1.157 mW:
+
+====================================================  =========================  ================
+Input                                                 Idle power                 Result
+====================================================  =========================  ================
+engine ``+start=1`` (START written, streams quiet)    8.954 mW, 48.99%           FAIL, exit 1
+====================================================  =========================  ================
+
+The full-load bench was also run on its own against inputs that must fail
+it. Each input below is a copy of the ``basic`` case outside the
+repository with one file changed, given to the bench with ``+cases=``,
+except the last:
+
+=============================================  ===========  ==================================================
+Input                                          Netlist      Outcome
+=============================================  ===========  ==================================================
+last digit of beat 1 in ``rpt.hex`` changed    RTL          beat 1 differs, ``LOAD FAIL``, exit 1
+the same                                       ``synth.v``  beat 1 differs, ``LOAD FAIL``, exit 1
+``rpt.hex`` missing                            RTL          ``LOAD FAIL`` before configuration, exit 1
+LANES written as 0 in ``regs.hex``             RTL          START answered with ERROR, ``LOAD FAIL``, exit 1
+``+watchdog_us=10``                            RTL          watchdog at 10 us, ``LOAD FAIL``, exit 1
+=============================================  ===========  ==================================================
+
+With beat 1 changed from ``000aa9baab9baaaa`` to ``000aa9baab9baaab``
+both runs reported::
+
+    LOAD ERROR t=16436.980 ns report beat 1: got 000aa9baab9baaaa, expected 000aa9baab9baaab
+
+The RTL runs use the RTL of ``rtl/``, the kit's clock-gate model and the
+corrected fakeram models, and the unchanged case passes there with
+``LOAD PASS``. The first gate-level build described under Results also
+made the script stop with ``FAIL: cannot run`` and exit 1.
 
 What is not counted
 -------------------

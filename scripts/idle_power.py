@@ -188,14 +188,16 @@ def write_sram_models(folder):
     return paths
 
 
-def build_simulation(name, sources, folder, options=()):
+def build_simulation(name, sources, folder, jobs, options=()):
     binary = folder / name / "sim"
     command = ["verilator", "--binary", "--timing", "--trace-vcd", "--trace-underscore",
-               "-j", str(THREADS), "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-SPECIFYIGN", "-Wno-MULTITOP"] + list(options) + [
+               "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-SPECIFYIGN", "-Wno-MULTITOP"] + list(options) + [
                "--Mdir", str(folder / name), "-o", "sim"] + [str(path) for path in sources]
     stamp = folder / name / "inputs.sha256"
     key = digest(sources, " ".join(command))
+
+    # The core count stays out of the key, so a build is reused at any --jobs.
+    command[1:1] = ["-j", str(jobs)]
     if binary.exists() and stamp.exists() and stamp.read_text() == key:
         log(f"  {name}: simulation up to date")
         return binary
@@ -211,7 +213,7 @@ def build_simulation(name, sources, folder, options=()):
 
 
 def simulate(name, binary, plusargs, folder, required, scope, clocks,
-             forbidden=("MISMATCH", "BENCH FAIL", "IDLE FAIL", "IDLE ERROR")):
+             forbidden=("MISMATCH", "BENCH FAIL", "IDLE FAIL", "IDLE ERROR", "LOAD FAIL", "LOAD ERROR")):
     raw = folder / f"{name}.raw.vcd"
     vcd = folder / f"{name}.vcd"
     sim_log = folder / f"{name}_sim.log"
@@ -352,7 +354,7 @@ foreach group [lsort [array names sums]] {{
 """
 
 
-def measure_power(name, design, activity, folder):
+def measure_power(name, design, activity, folder, jobs):
     spef_lines = []
     for path, instance in design["parasitics"]:
         if instance:
@@ -371,7 +373,7 @@ def measure_power(name, design, activity, folder):
                           for port in sorted(activity["stopped"])),
         scope=activity["scope"], vcd=activity["vcd"], groups=" ".join(groups), default=design["default"]))
     power_log = folder / f"{name}_power.log"
-    run(["sta", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", str(script)],
+    run(["sta", "-no_init", "-no_splash", "-threads", str(jobs), "-exit", str(script)],
         power_log, timeout=3 * 3600)
     text = power_log.read_text()
 
@@ -446,16 +448,16 @@ def run_lane(args, out, libraries, commit):
 
     cells, physical = write_cell_models([netlist], folder)
     full_bin = build_simulation("full", [cells, netlist, Path("tb/csi_lane_tb.sv"),
-                                         Path("tb/power/csi_lane_power_window.sv")], folder)
-    idle_bin = build_simulation("idle", [cells, netlist, Path("tb/power/csi_lane_idle_tb.sv")], folder)
+                                         Path("tb/power/csi_lane_power_window.sv")], folder, args.jobs)
+    idle_bin = build_simulation("idle", [cells, netlist, Path("tb/power/csi_lane_idle_tb.sv")], folder, args.jobs)
     idle_args = [f"+idle_cycles={args.idle_cycles}"] + args.idle_plusargs
     full_run = simulate("full", full_bin, ["+case=lane_random"], folder, ["BENCH PASS"],
                         "csi_lane_tb/dut", ["clk"])
     idle_run = simulate("idle", idle_bin, idle_args, folder, ["IDLE PASS"], "csi_lane_idle_tb/dut", ["clk"])
 
     design = lane_design(netlist, parasitics, libraries)
-    full, full_missing, full_pins = measure_power("full", design, full_run, folder)
-    idle, idle_missing, idle_pins = measure_power("idle", design, idle_run, folder)
+    full, full_missing, full_pins = measure_power("full", design, full_run, folder, args.jobs)
+    idle, idle_missing, idle_pins = measure_power("idle", design, idle_run, folder, args.jobs)
     verdict, line = judge("Idle lane", standard_cells(full), standard_cells(idle))
 
     lines = [f"Idle lane power at the typical corner, checkout {commit}",
@@ -482,13 +484,12 @@ def run_engine(args, out, libraries, sram_libraries, commit):
     srams = write_sram_models(folder)
     common = [cells] + srams + [netlist, lane_netlist]
 
-    # Verilator 5.046 stops in V3Localize ("AstVarRef not under function" at
-    # the send_ch call of the engine bench) when it traces that bench along
-    # with the engine cells, and -fno-localize only moves the fault. Leaving
-    # the benches out of the trace, all but the lines of the dut instance
-    # (tracing_off also covers the instances below), is not enough for the
-    # engine bench, so the full-load build still fails here.
-    full_bench = [Path("tb/csi_engine_tb.sv"), Path("tb/power/csi_engine_power_window.sv")]
+    # The full load comes from our own bench, not the engine bench. Verilator
+    # 5.046 stops in V3Localize ("AstVarRef not under function" at the fork
+    # in the engine bench's stream task) when it traces that bench with the
+    # engine cells. The bench lines are left out of the trace, all but the
+    # dut instance, because tracing_off also covers the instances below.
+    full_bench = [Path("tb/power/csi_engine_load_tb.sv")]
     idle_bench = [Path("tb/power/csi_engine_idle_tb.sv")]
     untraced = folder / "untraced.vlt"
     untraced.write_text("// written by scripts/idle_power.py\n`verilator_config\n" + "".join(
@@ -496,25 +497,25 @@ def run_engine(args, out, libraries, sram_libraries, commit):
 
     # Each build takes about an hour, so the two run side by side.
     with ThreadPoolExecutor(max_workers=2) as pool:
-        full_job = pool.submit(build_simulation, "full", [untraced] + common + full_bench, folder)
-        idle_job = pool.submit(build_simulation, "idle", [untraced] + common + idle_bench, folder)
+        full_job = pool.submit(build_simulation, "full", [untraced] + common + full_bench, folder, args.jobs)
+        idle_job = pool.submit(build_simulation, "idle", [untraced] + common + idle_bench, folder, args.jobs)
         full_bin = full_job.result()
         idle_bin = idle_job.result()
     idle_args = [f"+idle_cycles={args.idle_cycles}"] + args.idle_plusargs
-    full_run = simulate("full", full_bin, ["+test=workload", "+case=basic"], folder, ["POWER window end"],
-                        "csi_engine_tb/dut", ["clk", "hclk"])
+    full_run = simulate("full", full_bin, ["+case=basic"], folder, ["POWER window end", "LOAD PASS"],
+                        "csi_engine_load_tb/dut", ["clk", "hclk"])
     idle_run = simulate("idle", idle_bin, idle_args, folder, ["IDLE PASS"], "csi_engine_idle_tb/dut",
                         ["clk", "hclk"])
 
     design = engine_design(netlist, parasitics, lane_netlist, lane_parasitics, libraries, sram_libraries)
-    full, full_missing, full_pins = measure_power("full", design, full_run, folder)
-    idle, idle_missing, idle_pins = measure_power("idle", design, idle_run, folder)
+    full, full_missing, full_pins = measure_power("full", design, full_run, folder, args.jobs)
+    idle, idle_missing, idle_pins = measure_power("idle", design, idle_run, folder, args.jobs)
     verdict, line = judge("Idle engine", standard_cells(full), standard_cells(idle))
 
     lines = [f"Idle engine power at the typical corner, checkout {commit}",
              f"  engine     {describe(netlist, parasitics)}",
              f"  lanes      {describe(lane_netlist, lane_parasitics)}",
-             describe_run("full load", "tb/csi_engine_tb.sv +test=workload +case=basic, first RE beat to last "
+             describe_run("full load", "tb/power/csi_engine_load_tb.sv +case=basic, first RE beat to last "
                           "report beat", full_run, full_missing, full_pins),
              describe_run("idle", " ".join(["tb/power/csi_engine_idle_tb.sv"] + idle_args), idle_run,
                           idle_missing, idle_pins)]
@@ -560,7 +561,11 @@ def main():
     parser.add_argument("--lane-spef")
     parser.add_argument("--engine-netlist")
     parser.add_argument("--engine-spef")
+    parser.add_argument("--jobs", type=int, default=THREADS,
+                        help="cores for each Verilator build and for OpenSTA; the two engine builds run side by side")
     args = parser.parse_args()
+    if args.jobs < 1:
+        parser.error("--jobs must be at least 1")
 
     if not (Path("Makefile").exists() and Path("tb/power").is_dir()):
         log("FAIL: run from the repository root")
