@@ -72,7 +72,7 @@ place_INPUTS = build/$*/gpl.digest flow/scripts/place.tcl flow/scripts/stitch.tc
 	$(if $(filter csi_engine,$*),build/csi_lane/scan_chains.json)
 cts_INPUTS = build/$*/place.digest flow/scripts/cts.tcl flow/scripts/clock_report.tcl \
 	$(if $(filter csi_engine,$*),flow/scripts/port_clocks.tcl $(LANE_LIBS) build/csi_lane/clock.txt)
-grt_INPUTS = build/$*/cts.digest flow/scripts/grt.tcl
+grt_INPUTS = build/$*/cts.digest flow/scripts/grt.tcl $(if $(filter csi_engine,$*),flow/scripts/hold_trim.tcl)
 route_INPUTS = build/$*/grt.digest flow/scripts/drt.tcl
 final_INPUTS = build/$*/route.digest flow/scripts/final.tcl flow/scripts/clock_report.tcl
 gds_INPUTS = build/$*/final.digest $(if $(filter csi_engine,$*),build/csi_lane/final.gds)

@@ -211,20 +211,23 @@ synthesis adds fine gates below them. The cts stage works in this order:
    more than 10 ps is hung again against a target moved by its miss.
 5. In the engine, the registers on port paths (in the fan-out of an input
    other than clocks, resets and test pins, or in the fan-in of an output)
-   are brought to their clock's mean register arrival
+   are brought toward their clock's mean register arrival
    (``flow/scripts/port_clocks.tcl``). Those that miss it by more than
-   10 ps are grouped by their leaf net, at most 12 to a group, and each
-   group gets its own SLVT ``BUFx8`` at its centre, fed from the tree net
-   within 100 um whose arrival leaves the buffer to meet the mean. The
-   miss is measured, the feed chosen again against a corrected target, and
-   the better of the two kept. The input hold budget is 0 against the
-   mean, so a port register clocked late needed that much delay on its
-   input. The engine's first tree put the ``re_data`` registers on a leaf
-   96 ps after the mean, and hold repair gave them chains of up to nine
-   buffers that then failed setup at the slow corner. Moving the
+   10 ps at either corner are grouped by their leaf net, in order along
+   the die and at most 12 to a group, and each group gets its own SLVT
+   ``BUFx8`` at its centre, fed from the tree net within 100 um whose
+   arrival leaves the buffer to meet the mean. The miss is measured at
+   both corners, the feed chosen again against a corrected target, and the
+   feed whose worse corner misses less is kept. The input hold budget is 0
+   against the mean, so a port register clocked late needs that much delay
+   on its input. The engine's first tree put the ``re_data`` registers on
+   a leaf 96 ps after the mean, and hold repair gave them chains of up to
+   nine buffers that then failed setup at the slow corner. Moving the
    registers straight onto earlier tree nets was tried first, and the
-   added load made those nets up to 119 ps late. The lane's port
-   registers sit within 12 ps of its mean as built and are left alone.
+   added load made those nets up to 119 ps late. Balancing the slow corner
+   alone left a group 34 ps early at the slow corner and 91 ps late at the
+   fast one, which again took nine hold buffers. The lane's port registers
+   sit within 12 ps of its mean as built and are left alone.
 6. The constraints are read again with ``::clock_tree_built`` set, so that
    the port budgets count from the mean clock arrival of the tree.
 7. Setup is repaired, then hold with a 10 ps margin, because flat timing
@@ -366,7 +369,18 @@ warning that a name in the constraints matched nothing.
 Routing
 =======
 
-The grt stage routes globally with a 25% capacity reduction on every
+In the engine, the grt stage first trims the hold buffer chains on the
+input ports (``flow/scripts/hold_trim.tcl``). The tree stage's hold repair
+left up to ten ``BUFx2`` in a row on the ``re_data`` inputs with about
+150 ps of hold slack to spare at the fast corner, and at the slow corner
+each costs about 60 ps, so these paths failed setup by up to 205 ps. Each
+chain is cut back from the port for as long as the removed buffers' early
+delay leaves 15 ps of hold slack through the chain. On the tree database
+of r11 this took out 106 buffers and moved the worst setup slack at
+placement parasitics from -194.2 to -6.4 ps. The hold repair further down
+adds back whatever falls short.
+
+The grt stage then routes globally with a 25% capacity reduction on every
 layer, repairs slew, capacitance and setup on global-route parasitics,
 then repairs hold to a 10 ps margin, each time followed by an incremental
 route of the cells that moved. The lane routes on M2 to M5 and the engine

@@ -6,6 +6,13 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Excess hold buffers on the engine's input ports
+if {$design eq "csi_engine"} {
+    estimate_parasitics -placement
+    source flow/scripts/hold_trim.tcl
+}
 
 # Layers
 # The lane routes on M2 to M5 so that the engine can cross it on M6 and M7.

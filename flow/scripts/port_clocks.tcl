@@ -32,18 +32,30 @@ proc register_clock {name} {
     return [get_name [lindex $clocks 0]]
 }
 
+# Mean register arrivals, late at the slow corner and early at the fast one
 set means {}
+set fast_means {}
+foreach pin [sta::all_registers -clock_pins] {
+    set cell [[[$pin instance] cell] name]
+    set clocks [get_property $pin clocks]
+    if {[string match fakeram* $cell] || $cell eq "csi_lane" || [llength $clocks] != 1} {
+        continue
+    }
+    set clock [get_name [lindex $clocks 0]]
+    dict lappend late $clock [get_property $pin arrival_max_rise]
+    dict lappend early $clock [get_property $pin arrival_min_rise]
+}
 foreach clock {clk hclk} {
-    dict set means $clock [mean_register_arrival $clock]
+    dict set means $clock [expr {[tcl::mathop::+ {*}[dict get $late $clock]] / [llength [dict get $late $clock]]}]
+    dict set fast_means $clock [expr {[tcl::mathop::+ {*}[dict get $early $clock]] / [llength [dict get $early $clock]]}]
 }
 
-# Port registers that miss their clock's mean by more than 10 ps are
-# grouped by the leaf net they hang on, at most 12 to a group. Each group
-# gets a buffer of its own at its centre, fed from the tree net whose
-# arrival leaves the buffer to meet the mean. Moving the registers straight
-# onto earlier tree nets was tried first, and the added load made those
-# nets up to 119 ps late. As for the macros, the miss is measured and the
-# feed chosen again, twice.
+# Port registers that miss their clock's mean by more than 10 ps at either
+# corner are grouped by the leaf net they hang on, at most 12 to a group.
+# Each group gets a buffer of its own at its centre, fed from the tree net
+# whose arrival leaves the buffer to meet the mean. Moving the registers
+# straight onto earlier tree nets was tried first, and the added load made
+# those nets up to 119 ps late.
 set groups {}
 dict for {name inst} $port_registers {
     set clock [register_clock $name]
@@ -51,7 +63,9 @@ dict for {name inst} $port_registers {
         continue
     }
     set iterm [$inst findITerm CLK]
-    if {abs([pin_arrival $iterm] - [dict get $means $clock]) > 10.0} {
+    set pin [sta::find_pin $name/CLK]
+    if {abs([get_property $pin arrival_max_rise] - [dict get $means $clock]) > 10.0
+            || abs([get_property $pin arrival_min_rise] - [dict get $fast_means $clock]) > 10.0} {
         dict lappend groups [list [[$iterm getNet] getName] $clock] $name
     }
 }
@@ -63,6 +77,18 @@ set feeds {}
 set index 0
 dict for {key names} $groups {
     lassign $key net_name clock
+
+    # the feed candidates are read before any port branch exists
+    tree_nets [tree_root [$block findNet $net_name]]
+
+    # groups are cut from the leaf in order along the die, so that each
+    # buffer drives a short wire
+    set placed {}
+    foreach name $names {
+        lassign [[$block findInst $name] getLocation] x y
+        lappend placed [list [expr {$x + $y}] $name]
+    }
+    set names [lmap entry [lsort -integer -index 0 $placed] {lindex $entry 1}]
     for {set first 0} {$first < [llength $names]} {incr first 12} {
         set members [lrange $names $first [expr {$first + 11}]]
         set x 0
@@ -103,18 +129,26 @@ proc feed_buffers {feeds} {
     }
 }
 
+# Misses at the slow and the fast corner, each against its own mean
 proc feed_misses {feeds} {
-    global means
+    global means fast_means
     set misses {}
     foreach feed $feeds {
         lassign $feed buffer root target clock members
-        set arrivals [lmap name $members {get_property [sta::find_pin $name/CLK] arrival_max_rise}]
-        lappend misses [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [dict get $means $clock]}]
+        set late [lmap name $members {get_property [sta::find_pin $name/CLK] arrival_max_rise}]
+        set early [lmap name $members {get_property [sta::find_pin $name/CLK] arrival_min_rise}]
+        lappend misses [list \
+            [expr {[tcl::mathop::+ {*}$late] / [llength $late] - [dict get $means $clock]}] \
+            [expr {[tcl::mathop::+ {*}$early] / [llength $early] - [dict get $fast_means $clock]}]]
     }
     return $misses
 }
 
-# Each buffer keeps the feed with the smaller measured miss, because a
+proc worse_miss {pair} {
+    return [tcl::mathfunc::max {*}[lmap miss $pair {expr {abs($miss)}}]]
+}
+
+# Each buffer keeps the feed whose worse corner misses less, because a
 # corrected target can lie beyond what the tree offers near the buffer.
 if {[llength $feeds] > 0} {
     feed_buffers $feeds
@@ -123,19 +157,19 @@ if {[llength $feeds] > 0} {
     set first_misses [feed_misses $feeds]
     set first_nets [lmap feed $feeds {[[lindex $feed 0] findITerm A] getNet}]
     set corrected [lmap feed $feeds miss $first_misses {
-        lreplace $feed 2 2 [expr {[lindex $feed 2] - $miss}]
+        lreplace $feed 2 2 [expr {[lindex $feed 2] - [lindex $miss 0]}]
     }]
     feed_buffers $corrected
     estimate_parasitics -placement
     foreach feed $feeds net $first_nets first $first_misses second [feed_misses $corrected] {
         lassign $feed buffer root target clock members
-        if {abs($first) <= abs($second)} {
+        if {[worse_miss $first] <= [worse_miss $second]} {
             set input [$buffer findITerm A]
             $input disconnect
             $input connect $net
         }
-        puts [format "port clock: %s for %d registers, miss %.1f ps, then %.1f ps" \
-            [$buffer getName] [llength $members] $first $second]
+        puts [format "port clock: %s for %d registers, miss %.1f ps slow and %.1f ps fast, then %.1f and %.1f" \
+            [$buffer getName] [llength $members] {*}$first {*}$second]
     }
     estimate_parasitics -placement
     repair_clock_nets
@@ -143,17 +177,21 @@ if {[llength $feeds] > 0} {
 
 # Result
 estimate_parasitics -placement
-set worst 0.0
+set worst {0.0 0.0}
 dict for {name inst} $port_registers {
     set clock [register_clock $name]
     if {$clock eq ""} {
         continue
     }
-    set offset [expr {[pin_arrival [$inst findITerm CLK]] - [dict get $means $clock]}]
-    if {abs($offset) > abs($worst)} {
-        set worst $offset
+    set pin [sta::find_pin $name/CLK]
+    set offsets [list [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}] \
+        [expr {[get_property $pin arrival_min_rise] - [dict get $fast_means $clock]}]]
+    foreach corner {0 1} {
+        if {abs([lindex $offsets $corner]) > abs([lindex $worst $corner])} {
+            lset worst $corner [lindex $offsets $corner]
+        }
     }
 }
-puts [format "port registers: %d on port paths, %d behind %d port clock buffers, worst offset from the mean %.1f ps" \
+puts [format "port registers: %d on port paths, %d behind %d port clock buffers, worst offset from the mean %.1f ps slow, %.1f ps fast" \
     [dict size $port_registers] [tcl::mathop::+ 0 {*}[lmap feed $feeds {llength [lindex $feed 4]}]] \
-    [llength $feeds] $worst]
+    [llength $feeds] {*}$worst]
