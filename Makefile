@@ -231,9 +231,10 @@ runs/%_final.png: build/%/final.odb flow/scripts/image.tcl
 
 # Checks
 # model: the reference model's own tests. bench: sign-off's lock, design,
-# bench, coverage and mutant checks at both levels. early: sign-off's constraint and tap
-# checks on the lane's placed database. The engine's floorplan needs the
-# routed lane's abstract, so the engine's layout is left to make signoff.
+# bench, coverage and mutant checks at both levels. early: sign-off's
+# constraint and tap checks on the lane's placed database, and its
+# constraint checks on the engine's synthesized netlist. The engine's
+# layout takes longer than CI should, so it is left to make signoff.
 SIGNOFF_OUT := build/signoff-ci
 
 .PHONY: model bench early ci
@@ -244,8 +245,9 @@ bench:
 	signoff run signoff/csi_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/csi_lane
 	signoff run signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/csi_engine
 
-early: build/csi_lane/place.odb
+early: build/csi_lane/place.odb build/csi_engine/synth.v
 	signoff run signoff/csi_lane.toml --early build/csi_lane/place.odb --out $(SIGNOFF_OUT)/csi_lane.early
+	signoff run signoff/csi_engine.toml --early build/csi_engine/synth.v --out $(SIGNOFF_OUT)/csi_engine.early
 
 ci: model bench ci-flow early
 

@@ -32,6 +32,14 @@ lef = "build/csi_lane/csi_lane.lef"
 gds = "build/csi_lane/final.gds"
 lib = { slow = "build/csi_lane/csi_lane_slow.lib", typical = "build/csi_lane/csi_lane_typical.lib", fast = "build/csi_lane/csi_lane_fast.lib" }
 
+# Scan ports in functional mode: 40% of their clock's period each way, as
+# in shift mode (chain 7 on hclk has 1 ns, which this bound also covers)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
