@@ -171,8 +171,8 @@ The pins are placed by interface:
 ==========================================  =====  ===========================================
 Ports                                       Edge   Range
 ==========================================  =====  ===========================================
-``re_*``, ``ch_*``                          west   whole edge
-``rpt_*``                                   east   whole edge
+``re_*``, ``ch_*``                          west   whole edge allowed
+``rpt_*``                                   east   whole edge allowed
 ``ahb_*``, ``hclk``, ``hresetn``            north  east of the sample pair
 ``clk``, ``rst_n``, ``test_mode``,          south  between the estimator pair and the lanes
 ``scan_*``
@@ -424,12 +424,19 @@ Open points
   of 18,000), and the rest of the engine 82,436 against 23,000 (ceiling
   46,000). The outlines above follow the real sizes, so the floorplan holds,
   but both cell limits are missed.
-* The engine's tree test runs balanced its registers to a mean of 547 ps
-  with 156 ps between the earliest and latest register at the slow corner.
+* The engine's tree balances its registers to a mean of 569 ps with
+  162 ps between the earliest and latest register at the slow corner (r11).
   The builder balances the gated subtrees against each other with long
-  chains of delay buffers (up to 19 in a row), and ``-balance_levels``
-  changed nothing. About 3,000 endpoints then need hold buffers, half of
-  them scan inputs.
-* SRAMs at the die edges find no tree net that early within 100 um, so
-  their clocks come up to 89 ps later than the target in the test runs,
-  which leaves their 50 ps input hold to the repair.
+  chains of delay buffers (14 in a row at the root of the free-running
+  tree), and ``-balance_levels`` changed nothing. About 5,200 endpoints
+  then need hold buffers, many of them scan inputs, and 11,654 went in.
+* The ``re_*`` and ``ch_*`` pins may use the whole west edge, but the pin
+  placer puts all 205 of them within 22 um at mid-height (r11), and the
+  ``rpt_*`` pins likewise on the east edge. Their port registers, hold
+  chains and port clock buffers then crowd one strip, and the ``re_data``
+  paths miss setup by up to 280.5 ps after global route. The pins must be
+  spread along their edges.
+* With 5% derates on a 570 ps tree and an input hold budget of 0 against
+  the mean, a port register right at the mean still needs about 60 ps of
+  hold delay at the fast corner, which costs about 170 ps at the slow
+  corner.

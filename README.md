@@ -12,20 +12,27 @@ interference that is left. It is built as an ASAP7 hard macro at
 
 **Status: the lane is signed off, the engine is not.** `csi_lane` has been
 through scan stitching, clock tree, routing and GDS, and its full sign-off
-run gives SIGNOFF PASS (run r08). The engine has been through the same
-flow up to global route (r10), with setup still short by 125.7 ps on its
-input port paths, and has no routed layout or full sign-off run yet. The engine is also over its cell ceiling
-(see below). The engine's placed layout of r07 is in
+run gives SIGNOFF PASS (run r08, and again from an empty build folder in
+r11). The engine has been placed, given its clock tree and routed globally
+(r11), with setup still short by 280.5 ps on its `re_data` input paths, and
+has no full sign-off run yet. The engine is also over its cell ceiling
+(see below). The engine's placed layout of r11 is in
 `runs/csi_engine_place.png`.
+
+RTL freeze: the RTL is frozen at 5f6ba9e, the last commit that changed
+`rtl/`. Coverage is above 90% of lines and branches at both levels, and the
+engine's layout runs so far have called for no RTL change. A later RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 904.2 ps, WNS >= 0 at sign-off | lane +47.3 ps (sign-off, extracted); engine -125.7 ps after global route, all on `re_data` and `ch_data` port paths | r08 at 6647ea1, r10 at 6647ea1 |
+| Core clock, setup at SS with OCV | 904.2 ps, WNS >= 0 at sign-off | lane +47.3 ps (sign-off, extracted); engine -280.5 ps after global route, all on `re_data` port paths | lane r08 at 6647ea1 and r11 at 37faaa5; engine r11 at 37faaa5 |
 | Fabric clock | 2.5 ns | engine +775.0 ps placed, ideal clocks | r07 at aaf10db |
-| Hold at FF | >= 0 | lane +5.7 ps (sign-off); engine +9.7 ps after global route, with 15,767 hold buffers | r08 at 6647ea1, r10 at 6647ea1 |
-| Modes | func and 100 MHz shift | lane passes both in sign-off (shift setup +5,720 ps); engine SDCs pass the early checks | r08 at 6647ea1, early runs at 63f9d2c |
+| Hold at FF | >= 0 | lane +5.7 ps (sign-off); engine -1.6 ps after global route, with about 11,600 hold buffers | r08, r11 at 37faaa5 |
+| Modes | func and 100 MHz shift | lane passes both in sign-off (shift setup +5,720 ps); engine SDCs pass sign-off's early checks | r08, early run at abed719 |
 | Port budgets | 410, 450 ps; AHB 1.25 / 1.1 ns | in the SDC; lane port skew 9.6 ps | r08 at 6647ea1 |
 | DRC, LVS, antenna | clean | lane 0 DRC, LVS pass, no antenna rules in the kit; engine not routed | r08 at 6647ea1 |
 | Outline, starting utilization | about 1.5:1 at 54% | engine 299.38 x 200.07 um core at 54.0%; lane 60.0% | `scripts/layout_figures.py` at 6205617 |
@@ -34,7 +41,7 @@ input port paths, and has no routed layout or full sign-off run yet. The engine 
 | Power | | lane 13.84 mW on the workload, typical | r08 at 6647ea1 |
 | SLVT share | <= 35% of cells over all levels | 25.8% (engine after global route, lane routed) | `scripts/layout_figures.py` at 6205617 |
 | Idle lane power | <= 12% of its full load | 1.20% (routed lane of the run before r08) | `scripts/idle_power.py` at 6647ea1 |
-| Idle power | <= 12% of full load | not measured: the engine bench does not build against the gate netlist | `doc/power.rst` |
+| Idle power | <= 12% of full load | 8.08% (1.476 of 18.276 mW) on the synthesized netlists, no clock tree or wires | `scripts/idle_power.py` at d0ea455 |
 | Flops behind clock gates | >= 92% | 96.9% (engine after global route, lane routed) | `scripts/layout_figures.py` at 6205617 |
 | Scan chains | every chain shifts | lane 2 chains pass on the routed netlist; engine 8 chains pass on the placed netlist (r10) | `scripts/scan_shift.py` at 6647ea1 |
 | Reset to known outputs | no unknown control output | pass on the synthesized netlists | `scripts/xcheck.sh` at 6647ea1 |
@@ -56,7 +63,7 @@ the project's sign-off and judges every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI sets `NUM_CORES=12`): model tests, sign-off's lock, design, bench, coverage and mutant checks at both levels, the lane through placement with the floorplan check, and sign-off's early checks on it. The engine's layout needs the routed lane and is left to `make signoff` |
+| `make ci` | the test command (CI sets `NUM_CORES=12`): model tests, sign-off's lock, design, bench, coverage and mutant checks at both levels, the lane through placement with the floorplan check and sign-off's early checks, and sign-off's constraint checks on the engine's synthesized netlist. The engine's layout is left to `make signoff` |
 | `make signoff` | both levels from synthesis to GDS, the lane first, then a full sign-off run of each (`--record`), then the own checks below; fails if any of them fails |
 | `make gds-csi_lane`, `make gds-csi_engine` | a level through routing, extraction and GDS |
 | `make runs/csi_lane_final.png` | the layout picture above |
@@ -69,11 +76,14 @@ the project's sign-off and judges every level.
 
 Builds go to `build/`, which may be a link to a cache folder. Every stage
 saves its database and reruns only when the content of its inputs changes.
-`make ci` builds from an empty `build/`. Before the engine's placement was
-taken out of it, a fresh clone on this machine took 51 minutes with
-`NUM_CORES=12` and CI's own run took 3,157 s; the lighter target has not
-been timed yet. `make signoff`
-from an empty `build/` has not been run in one piece yet.
+`make ci` builds from an empty `build/`. CI's run of the previous landing
+took 818 s. `make early` now also synthesizes the engine and runs
+sign-off's constraint checks on it, which adds a few minutes that have not
+been timed in CI yet. `make signoff` from an empty `build/` has not been
+run in one piece. r11 started from an empty build folder and ran every
+stage through make, except the engine's clock tree, global route and
+detailed route, which ran the Makefile's own commands directly while make
+rebuilt the lane.
 
 ## Documents
 
