@@ -64,10 +64,10 @@ csi_lane_RTL = $(sort $(wildcard rtl/csi_lane*.sv)) rtl/csi_cg.sv
 csi_engine_RTL = $(sort $(wildcard rtl/*.sv))
 synth_INPUTS = $($*_RTL) flow/$*/config.mk flow/scripts/synth.tcl constraints/$*.sdc
 floorplan_INPUTS = build/$*/synth.digest flow/scripts/load.tcl flow/scripts/floorplan.tcl \
-	flow/scripts/scan.tcl flow/$*/floorplan.tcl constraints/$*.sdc \
+	flow/scripts/scan.tcl flow/$*/floorplan.tcl constraints/$*.sdc $(wildcard flow/$*/pins.tcl) \
 	$(if $(filter csi_engine,$*),$(LANE_LEF) $(LANE_EARLY_LIBS))
 pdn_INPUTS = build/$*/floorplan.digest flow/scripts/pdn.tcl flow/$*/pdn.tcl
-gpl_INPUTS = build/$*/pdn.digest flow/scripts/gpl.tcl
+gpl_INPUTS = build/$*/pdn.digest flow/scripts/gpl.tcl $(wildcard flow/$*/pins.tcl)
 place_INPUTS = build/$*/gpl.digest flow/scripts/place.tcl flow/scripts/stitch.tcl \
 	$(if $(filter csi_engine,$*),build/csi_lane/scan_chains.json)
 cts_INPUTS = build/$*/place.digest flow/scripts/cts.tcl flow/scripts/clock_report.tcl \

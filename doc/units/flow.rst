@@ -179,7 +179,15 @@ Ports                                       Edge   Range
 ==========================================  =====  ===========================================
 
 Pins on the west and east edges are on M4, pins on the north and south
-edges on M5. Signals use M2 to M7.
+edges on M5. Signals use M2 to M7. The same script
+(``flow/csi_engine/pins.tcl``) places the pins in the floorplan and again
+in the gpl stage, next to their cells. Pin constraints are not kept in the
+database, so it sets them again from the macro places each time. Every pin
+keeps 0.9 um from the next. Without that, the pin placer put all 205
+``re_*`` and ``ch_*`` pins within 22 um of the west edge in r11, and their
+port registers, hold chains and port clock buffers crowded one strip. With
+it, the floorplan spreads the ``re_*`` pins from 15 to 107 um and the
+``ch_*`` pins from 108 to 201 um.
 
 Clocking
 ========
@@ -430,12 +438,9 @@ Open points
   chains of delay buffers (14 in a row at the root of the free-running
   tree), and ``-balance_levels`` changed nothing. About 5,200 endpoints
   then need hold buffers, many of them scan inputs, and 11,654 went in.
-* The ``re_*`` and ``ch_*`` pins may use the whole west edge, but the pin
-  placer puts all 205 of them within 22 um at mid-height (r11), and the
-  ``rpt_*`` pins likewise on the east edge. Their port registers, hold
-  chains and port clock buffers then crowd one strip, and the ``re_data``
-  paths miss setup by up to 280.5 ps after global route. The pins must be
-  spread along their edges.
+* In r11 the ``re_data`` paths missed setup by up to 280.5 ps after
+  global route, in the strip behind the crowded west pins. The pin spacing
+  above is the fix, and it has been tried through global placement only.
 * With 5% derates on a 570 ps tree and an input hold budget of 0 against
   the mean, a port register right at the mean still needs about 60 ps of
   hold delay at the fast corner, which costs about 170 ps at the slow

@@ -88,20 +88,4 @@ foreach entry $lanes {
 }
 
 # Pins by interface
-proc ports_matching {block pattern} {
-    set names {}
-    foreach bterm [$block getBTerms] {
-        if {[regexp $pattern [$bterm getName]]} {
-            lappend names [$bterm getName]
-        }
-    }
-    return $names
-}
-
-set_io_pin_constraint -pin_names [ports_matching $block {^(re|ch)_}] -region left:*
-set_io_pin_constraint -pin_names [ports_matching $block {^rpt_}] -region right:*
-set_io_pin_constraint -pin_names [ports_matching $block {^(ahb_|hclk$|hresetn$)}] \
-    -region [format "top:%.2f-%.2f" [expr {$smp1_x + $big_width + $halo}] $right]
-set_io_pin_constraint -pin_names [ports_matching $block {^(clk|rst_n|test_mode|scan_)}] \
-    -region [format "bottom:%.2f-%.2f" [expr {$nest1_x + $big_width + $halo}] $lane_x]
-place_pins -hor_layers M4 -ver_layers M5
+source flow/csi_engine/pins.tcl

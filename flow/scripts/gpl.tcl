@@ -16,7 +16,12 @@ if {![check_setup -unconstrained_endpoints -no_clock]} {
 set density [dict get {csi_lane 0.65 csi_engine 0.60} $design]
 global_placement -timing_driven -routability_driven -density $density
 
-# Pins move to their nearest cells, still within their edge ranges
-place_pins -hor_layers M4 -ver_layers M5
+# Pins move to their nearest cells, within their edge ranges where the
+# level sets them
+if {[file exists flow/$design/pins.tcl]} {
+    source flow/$design/pins.tcl
+} else {
+    place_pins -hor_layers M4 -ver_layers M5
+}
 
 write_db $out/gpl.odb
