@@ -3,7 +3,8 @@ r11: both levels rebuilt, engine routed
 =======================================
 
 r11 rebuilds both levels from an empty build folder with the flow of
-37faaa5 and the RTL of 5f6ba9e, the lane at 8 threads and the engine at 6.
+37faaa5 (and the scan port budget of abed719 for the early check) and the
+RTL of 5f6ba9e, the lane at 8 threads and the engine at 6.
 The lane came out bit for bit as before (databases, netlist and DEF equal,
 the SPEF differs in its date line only), and its sign-off run again gives
 SIGNOFF PASS with the figures of r08.
@@ -99,5 +100,21 @@ Detailed route
 ==============
 
 The detailed route of this global route was started despite the setup
-miss, to get a first routed engine, GDS and sign-off run. Its first
-iteration left 33,494 violations.
+miss, to get a first routed engine, GDS and sign-off run. It runs at 6
+threads and holds about 30 GB. The initial route left 33,494 violations
+after 45 minutes, and the optimization passes brought them to 26,117,
+11,659 and about 5,200, each pass taking 25 to 30 minutes. At the end of
+the session it was still in its third pass, so there is no routed engine,
+GDS or engine sign-off run from r11.
+
+Sign-off's early run on the global-routed database (``--early``) passed
+lock, placement (taps), constrained and exceptions, and failed sdc until
+the scan ports got a functional-mode budget in ``signoff/csi_engine.toml``.
+It then gave SIGNOFF PARTIAL with sdc 23 of 23.
+
+Next
+====
+
+The pin spacing of 3d631c8 spreads the ``re_*`` pins from 15 to 195 um and
+the ``ch_*`` pins from 96 to 201 um in a test of the gpl stage on this
+run's grid database. The engine goes through the flow again with it.
