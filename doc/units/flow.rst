@@ -89,7 +89,11 @@ placement. It traces each scan flop's clock back through buffers and clock
 gates to its port. The lane has two chains on ``clk``. The engine has eight:
 0 to 6 on ``clk`` and 7 on ``hclk``, so no chain mixes domains and no lockup
 latch is needed. Each lane chain joins one engine ``clk`` chain as a segment
-at its start, from ``scan_in`` of the lane to its ``scan_out``. The flops of
+at its start, from ``scan_in`` of the lane to its ``scan_out``. The RTL ties
+a lane's ``scan_in`` low, so the stitch feeds it through an AND with
+``scan_en``. In function mode the lane input then stays 0, as in the
+synthesized netlist, and sign-off's equivalence check compares like with
+like. The flops of
 one clock are cut into vertical stripes, one per chain, sized so that the
 chains come out even with the lane segments counted. Within a stripe the
 chain snakes through 10 um bands from south to north. A chain never ends on
@@ -191,6 +195,18 @@ port registers, hold chains and port clock buffers crowded one strip. With
 it, the floorplan spreads the ``re_*`` pins from 15 to 107 um and the
 ``ch_*`` pins from 108 to 201 um.
 
+Placement
+=========
+
+The place stage stitches the chains, then gives every tie output one
+tie cell beside each load (``repair_tie_fanout``). Synthesis leaves one
+tie cell per module, and in r12 one of them drove 424 canceller inputs
+with 2.3 ns of slew at SS. In the engine every port then gets a
+``BUFx4`` (``buffer_ports``), and the net between port and buffer is set
+dont_touch, so that later buffer removal keeps it. In r12, 45 engine ports
+met logic directly. Electrical repair, legal placement and a setup repair
+follow.
+
 Clocking
 ========
 
@@ -209,13 +225,20 @@ synthesis adds fine gates below them. The cts stage works in this order:
    separate macro tree with its own arrival.
 3. ``clock_tree_synthesis`` builds the tree with SLVT ``BUFx4`` to
    ``BUFx12`` and sink clustering. Clock wires are estimated on M5 (19
-   ohm/um) instead of the platform's average of 51 ohm/um.
+   ohm/um) instead of the platform's average of 51 ohm/um. The builder
+   left some leaf buffers far from their registers in r12 (up to 124 um
+   below the regenerator's gate), and those registers saw up to 180 ps
+   of clock slew at TT against the 60 ps limit. Every buffer that drives
+   registers only and has a sink more than 40 um away is therefore moved
+   to the centre of its sinks before the tree is legalized.
 4. Each macro clock pin is hung on the tree net whose arrival comes
    closest to its target. For a lane the target is the mean register
    arrival less the lane's own insertion delay, read from the lane's
    ``clock.txt``, so the lane registers and the engine registers see the
    same edge. For an SRAM it is 60 ps ahead of the registers, which helps
-   its 50 ps input hold and gives the read path that time.
+   its 50 ps input hold and gives the read path that time. A net more
+   than 40 um from the pin counts its distance as error, because SRAM
+   clock pins hung up to 100 um away saw over 100 ps of slew in r12.
    The macro's own pin load and wire make it later than the net it joins,
    so the miss is measured once the pins are hung, and every macro off by
    more than 10 ps is hung again against a target moved by its miss.
@@ -262,9 +285,13 @@ Power grid
 The lane has M1 and M2 rails, M5 straps (0.12 um wide, 5.4 um pitch) and M6
 straps (0.288 um, 5.4 um pitch). The M6 straps are its supply pins.
 
-The engine has the same rails and M5 straps, and an M8 and M9 mesh of
-1.6 um straps at a 21.6 um pitch on top. M5 crosses M8, so one stacked via
-joins them, and M6 and M7 stay free for signals. The SRAM supply pins are
+The engine has the same rails and M5 straps, and an M8 and M9 mesh on
+top: M8 straps of 0.6 um at a 10.8 um pitch and M9 straps of 1.6 um at a
+21.6 um pitch. M5 crosses M8, so one stacked via joins them, and M6 and M7
+stay free for signals. The stack's M6 landing is as tall as the M8 strap
+is wide, and M6 may be 0.64 um wide at most (M6.W.2). With 1.6 um M8
+straps in r12, the DRC deck found 236 such landings in the windows that
+it ran, so M8 now has twice as many straps of 0.6 um. The SRAM supply pins are
 M4 straps, which the M5 straps cross inside a 2 um macro grid. The lane's
 M6 pins run parallel to M8, so a macro grid over each lane adds M7 straps
 (0.544 um, 10.8 um pitch) that carry the supply from M8 down to M6. The
@@ -417,19 +444,29 @@ extraction runs in an openroad session of its own
 (``flow/scripts/extract.tcl``), for the same reason, and the eco session
 reads its SPEF at both corners. A database that meets setup and hold at
 both corners is passed on unchanged, byte for byte; the lane's is. One
-that misses gets setup repair and hold repair to a 5 ps margin, with the
-fillers removed and the global router in incremental mode. Every cell
-that existed before and kept its master is locked while the new and
-resized cells are legalized, the wires of every net on a new, resized or
-moved cell are destroyed, and the global and detailed routers route those
-nets again. The stage prints the timing before and after (``eco:``
-lines). The setup repair resizes and swaps only, and if the repair stops,
+that misses gets setup repair and then hold repair to a 5 ps margin, with
+the global router in incremental mode.
+
+The setup repair is limited to Vt swaps and upsizing. On a routed
+database ``repair_timing`` takes its parasitics source as detailed
+routing and builds the trees of the nets that it edits from global
+routes. On the engine of r12 every sequence that we tried, buffering or
+not, stopped at its first pass with RSZ-0074 ("Failed to build tree from
+global routes") on the same net, and a full global route ahead of the
+incremental one did not help. With Vt swaps alone (44 cells) the same
+database went from -25.3 to +1.1 ps of setup slack in a test session,
+and hold repair then added 30 buffers and reached its 5 ps margin. In
+r13 the stage swapped 3 cells and added 139 hold buffers, and read
++2.4 ps of setup and +5.1 ps of hold before the reroute. Where ``repair_timing`` gives up on hold
+(RSZ-0064, as it did at the engine's global route in r13), the stage
+puts one ``BUFx2`` at the pin of every endpoint still short of the margin,
+in up to six rounds, as long as that pin has 40 ps of setup slack. A Vt swap keeps the cell's footprint and pins,
+so swapped cells keep their wires. Every other cell that existed before
+is locked while the new and upsized cells are legalized, the wires of
+every net on a new, upsized or moved cell are destroyed, and the global
+and detailed routers route those nets again. If the repair stops anyway,
 the routed database is passed on unrepaired with an ``eco:`` line that
-says so. On the routed engine of r12 it stopped at once with RSZ-0074
-("Failed to build tree from global routes"): a routed database read back
-into a new session has no global routes, and a test that ran a full global
-route ahead of the incremental one stopped the same way. The engine's
-timing misses of r12 therefore reached sign-off unrepaired.
+says so. The final stage extracts the result and reports its timing.
 
 The GDS is merged by KLayout from ``final.def``, the three cell libraries
 and, at the engine, the lane's GDS. The fakeram macros have no layout in
@@ -458,6 +495,17 @@ taken from the grid database, before the pins were placed.
 
 Open points
 ===========
+
+* Moving far leaf buffers to their sinks (r13) puts the long clock wire
+  upstream, on nets of many loads. At the engine's global route two
+  flops a micron apart then saw 165 ps of clock skew at FF, and hold
+  repair gave up at -27.9 ps (``runs/r13_engine_repairs.rst``). The move
+  should give way to splitting a far leaf net, or clock nets should be
+  routed on the layers that the tree's wire estimate assumes.
+* The eco stage's detailed route works over the whole die in every
+  iteration. On the engine of r13, 274 rerouted nets took about 25
+  minutes an iteration, with 1,526 and then 1,176 violations, and it had
+  not finished when the session ended.
 
 * The lane is 25,449 cells against the 9,000 of the plan (and the ceiling
   of 18,000), and the rest of the engine 82,436 against 23,000 (ceiling

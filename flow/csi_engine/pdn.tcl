@@ -7,12 +7,14 @@ set_voltage_domain -power VDD -ground VSS
 
 # Standard cells
 # M6 and M7 are left to signals. The M5 straps cross the M8 straps, so one
-# stacked via joins them.
+# stacked via joins them. Its M6 landing is as tall as the M8 strap is
+# wide, and M6 allows 0.64 um at most (M6.W.2), so M8 uses twice as many
+# straps of 0.6 um in place of 1.6 um ones.
 define_pdn_grid -name core -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.4 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

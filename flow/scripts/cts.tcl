@@ -78,6 +78,45 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
     -root_buf BUFx12_ASAP7_75t_SL
+
+# Leaf buffers beside their sinks
+# In r12 the tree builder left some leaf buffers up to 124 um from the
+# registers that they clock, which then saw 180 ps of clock slew at TT. A
+# buffer that drives no other buffer and whose farthest sink lies over
+# 40 um away is moved to the centre of its sinks.
+set leaves_moved 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        continue
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+    }
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set buffer_sinks [lmap iterm $sinks {
+        expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+    if {[llength $sinks] == 0 || [llength $buffer_sinks] > 0} {
+        continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set farthest 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        set box [$iterm getBBox]
+        set farthest [expr {max($farthest, abs([$box xMin] - $buffer_x) + abs([$box yMin] - $buffer_y))}]
+        incr sum_x [$box xMin]
+        incr sum_y [$box yMin]
+    }
+    if {$farthest > 40000} {
+        $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+        incr leaves_moved
+    }
+}
+puts "cts: $leaves_moved leaf buffers moved to their sinks"
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -211,6 +250,10 @@ if {[llength $macro_pins] > 0} {
         close $channel
     }
     set sram_lead 60.0
+
+    # SRAM clock pins hung on nets up to 100 um away saw over 100 ps of
+    # slew in r12, so they look for a net within 40 um first.
+    set macro_reach 40.0
     set register_mean [mean_register_arrival clk]
 
     set hung {}
@@ -237,7 +280,7 @@ if {[llength $macro_pins] > 0} {
             set aim $target
         }
         set root [tree_root $gate_net]
-        lassign [nearest_arrival $root [$mover getBBox] $target 100.0] best best_error
+        lassign [nearest_arrival $root [$mover getBBox] $target $macro_reach] best best_error
         $mover disconnect
         $mover connect $best
         lappend hung [list $inst $mover $root $target $aim]
@@ -253,7 +296,7 @@ if {[llength $macro_pins] > 0} {
     foreach entry $hung miss $misses {
         lassign $entry inst mover root target aim
         if {abs($miss) > 10.0} {
-            lassign [nearest_arrival $root [$mover getBBox] [expr {$target - $miss}] 100.0] best best_error
+            lassign [nearest_arrival $root [$mover getBBox] [expr {$target - $miss}] $macro_reach] best best_error
             $mover disconnect
             $mover connect $best
         }

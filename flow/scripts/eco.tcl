@@ -50,14 +50,16 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The setup repair resizes and swaps only: a routed database read back has
-# no global routes, and rebuffering stopped on that (RSZ-0074, r12). If
-# the repair stops anyway, the routed database is passed on unrepaired and
-# the final stage's reports show its misses.
+# Setup is repaired by Vt swaps and upsizing alone. On a routed database
+# repair_timing builds its trees from global routes, and on the engine of
+# r12 every other move sequence stopped on a net that it could not rebuild
+# (RSZ-0074). If the repair stops anyway, the routed database is passed on
+# unrepaired and the final stage's reports show its misses.
 remove_fillers
 global_route -start_incremental
 if {[catch {
-    repair_timing -setup -sequence "unbuffer,sizeup,swap" -max_passes 4
+    repair_timing -setup -sequence "vt_swap,sizeup" -skip_pin_swap -skip_gate_cloning -skip_size_down \
+        -skip_buffering -skip_buffer_removal -skip_last_gasp -max_passes 4
     repair_timing -hold -hold_margin $hold_margin
 } message]} {
     puts "eco: repair stopped ($message), routed database passed on unrepaired"
@@ -66,29 +68,76 @@ if {[catch {
     exit
 }
 
-# Only new and resized cells move in legalization
+# Hold misses that repair_timing leaves
+# On global-route parasitics the engine of r13 kept 27 ps hold misses on
+# scan inputs that repair_timing gave up on (RSZ-0064). Each endpoint still
+# short of the margin gets one buffer at its pin a round, as long as its
+# setup slack leaves room. The path ends are read out first, because a
+# later timing query invalidates them.
+for {set round 0} {$round < 6} {incr round} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+            -group_path_count 500 -endpoint_path_count 1] {
+        lappend misses [get_full_name [get_property $path endpoint]]
+    }
+    set added 0
+    foreach name $misses {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin slack_max] < 40.0} {
+            continue
+        }
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set buffer eco_hold_${round}_$added
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+            -buffer_name $buffer -net_name ${buffer}_net
+        incr added
+    }
+    puts [format "eco: hold round %d, %d buffers at endpoints, hold %.1f ps, setup %.1f ps" \
+        $round $added [sta::worst_slack -min] [sta::worst_slack -max]]
+    if {$added == 0} {
+        break
+    }
+}
+
+# Only new and resized cells move in legalization. A Vt swap keeps the
+# footprint and the pins, so it needs neither a move nor new wires.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} footprint
+    return $footprint
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+    set status [$inst getPlacementStatus]
+    if {[dict exists $before $name]
+            && [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]
+            && $status in {PLACED FIRM}} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend locked [list $inst $status]
     }
 }
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
 }
 check_placement -verbose
 
 # Nets whose pins are new, resized, moved or gone lose their wires
 set touched {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] old_master x y
+        if {[list $x $y] eq [$inst getLocation] && [footprint $old_master] eq [footprint $master]} {
+            if {$old_master ne $master} {
+                incr swapped
+            }
+            continue
+        }
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -112,9 +161,9 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $touched] nets rerouted, $removed cells removed"
+puts "eco: $swapped Vt swaps, [dict size $touched] nets rerouted, $removed cells removed"
 global_route -end_incremental
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
+# The final stage extracts the repaired database and reports its timing.
 write_db $out/eco.odb
-lassign [extracted_timing $out/eco.odb $out/eco_after.spef] setup hold

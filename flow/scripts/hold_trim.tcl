@@ -27,6 +27,12 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set net [$bterm getNet]
+
+    # the chain starts behind the port buffer
+    set port_loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $port_loads] == 1 && [$net isDoNotTouch]} {
+        set net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+    }
     set chain {}
     while {[llength [set loads [lmap iterm [$net getITerms] {
             expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]] == 1} {

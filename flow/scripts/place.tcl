@@ -6,6 +6,42 @@ source flow/scripts/stitch.tcl
 read_sdc constraints/$design.sdc
 source $platform/setRC.tcl
 
+# Tie cells, one beside each load
+# Synthesis leaves one tie cell a module, and in r12 one of them drove 424
+# canceller inputs with over 2 ns of slew.
+set block [ord::get_db_block]
+set tie_masters {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master] && $master ni $tie_masters} {
+        lappend tie_masters $master
+    }
+}
+foreach master $tie_masters {
+    set library [get_name [get_property [lindex [get_lib_cells $master] 0] library]]
+    repair_tie_fanout $library/$master/[expr {[string match TIELO* $master] ? "L" : "H"}]
+}
+
+# Port buffers
+# In r12, 45 engine ports met logic directly. The lane's ports passed
+# sign-off's port buffer item there, so they are left as they are.
+# The nets between port and buffer are set dont_touch, which keeps later
+# repairs from taking the buffers out again. A dont_touch buffer would
+# also stop repair_design from buffering the logic side (RSZ-3006).
+if {$design eq "csi_engine"} {
+    buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

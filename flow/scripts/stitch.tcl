@@ -159,6 +159,8 @@ proc output_net {block iterm name} {
 
 set emptied {}
 set record {}
+set scan_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 dict for {index chain} $chains {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -184,7 +186,19 @@ dict for {index chain} $chains {
                 lappend emptied [[$scan_pin getNet] getName]
             }
             $scan_pin disconnect
-            $scan_pin connect $net
+
+            # Synthesis ties a lane's scan inputs low. An AND with scan_en
+            # keeps them low in function, so that the stitched netlist stays
+            # equal to the synthesized one there.
+            set gate [odb::dbInst_create $block $scan_gate_master "${lane}_scan_gate_$lane_chain"]
+            set gated [odb::dbNet_create $block "${lane}_scan_in_$lane_chain"]
+            [$gate findITerm A] connect $net
+            [$gate findITerm B] connect $scan_enable
+            [$gate findITerm Y] connect $gated
+            $scan_pin connect $gated
+            set pin_box [$scan_pin getBBox]
+            $gate setLocation [$pin_box xMin] [$pin_box yMin]
+            $gate setPlacementStatus PLACED
             set net [output_net $block [$inst findITerm "scan_out\[$lane_chain\]"] "${lane}_scan_out_$lane_chain"]
             lappend cells [json::write string "$lane:$lane_chain"]
         }
