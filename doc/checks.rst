@@ -237,17 +237,18 @@ the lanes and the engine's ``scan_out`` nets.
 Shift mode
 ----------
 
-In shift mode no path crosses a lane pin, and 34,835 endpoints are
-unconstrained. The shift constraints hold ``scan_en`` at 1, and the value
-reaches the SE pin of every ICG. OpenSTA then disables the ICG's ``CLK`` to
-``GCLK`` arc that has no condition, which is the rising one, so a flop behind
-a gate sees only the falling clock edge and is not timed. A one-gate netlist
-shows the same in ``sta`` and in ``openroad``, and an enable held at 1 does
-it too, which is why the floorplan stage removes gates with a constant
-enable. Until the shift constraints keep the case value off the gates (for
-example by setting it on the scan flops' SE pins instead of the port), the
-shift sessions fail on the lane boundary rule and the shift slacks cover
-only the ungated flops.
+The shift constraints hold ``scan_en`` at 1, and the value reaches the SE
+pin of every ICG. OpenSTA then disables the ICG's ``CLK`` to ``GCLK`` arc
+that has no condition, which is the rising one, so a flop behind a gate
+sees only the falling clock edge and is not timed. A one-gate netlist shows
+the same in ``sta`` and in ``openroad``. Up to r12 the shift sessions
+therefore found no path across a lane pin (34,835 unconstrained endpoints
+on the placed netlists) and failed on the lane boundary rule. Since r13
+the shift sessions take the case value off ``scan_en`` after sourcing the
+shift constraints and keep ``test_mode`` at 1. Clocks then pass the gates,
+and both the scan paths and the function paths are timed at the 10 ns
+shift period. The function paths only add checks there, so a shift session
+can fail on them but not hide a scan path.
 
 The two unconstrained endpoints in func mode are the first stages of the
 reset synchronizers. Outside the flow mode ``rst_n`` and ``hresetn`` have no
@@ -279,11 +280,10 @@ copy of the lane's ``place.v``.
 What is not checked
 ===================
 
-* The flat run has not run on routed netlists with extracted parasitics,
-  so no flat slack has been measured yet.
-* The layout figures have not run on a routed or final database of either
-  level. The SLVT share and the gated-flop share above come from the
-  engine's placement, before its clock tree and hold buffers.
+* The flat run last ran on the routed netlists and flow SPEF of r12
+  (figures in the README). The shift sessions have not run since they
+  leave ``scan_en`` free.
+* The layout figures last ran on the routed databases of r12.
 * The fakeram views exist at the typical corner only. The flat run times
   them with the constraints' 10% derate at both corners, so every path
   into or out of an SRAM is an estimate.

@@ -104,6 +104,15 @@ read_all_parasitics $lanes
 set ::clock_tree_built 1
 source constraints/csi_engine_$mode.sdc
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+# which leaves every register behind a gate unclocked in shift mode, the
+# lanes among them. There scan_en is left free, so the function paths are
+# timed at the shift period as well, which only adds checks.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    note "shift: scan_en left free, so that clocks pass the clock gates"
+}
 sta::set_analysis_type_cmd on_chip_variation
 read_all_parasitics $lanes
 
@@ -175,8 +184,7 @@ close $annotation_file
 
 # Unconstrained endpoints
 # Sign-off judges these level by level, so here they are only counted and
-# listed. In shift mode a case value on an ICG's SE pin stops the rising
-# clock edge in OpenSTA, which leaves every flop behind a gate unclocked.
+# listed.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set endpoints [sta::redirect_string_end]
