@@ -34,8 +34,10 @@ First review
        running and forces every root gate open. The lanes' ``rst_n`` comes
        from a flop on the ungated clock.
      - ``core_reset``, gate-level runs from random starts
-     - open: ``core_reset`` passes, and the lane's gate-level runs in
-       sign-off pass (r08); the engine's gate-level runs are not yet made
+     - closed: ``core_reset`` passes, and sign-off's gate-level runs
+       from three random starts and from all ones pass on the routed lane
+       (r08) and on the routed engine (r12, after the bench fix of
+       89c3bd1)
    * - 2
      - A reset of one domain alone fires or hangs a toggle crossing: a
        fabric reset clears the start toggle and the core starts on default
@@ -81,7 +83,8 @@ First review
        lane outline is derived from its measured cell area (104.5 x 59.9 um
        at 60%), and the two lanes stand in one column.
      - CI floorplan check, placed run
-     - open: floorplan check passes on the placed engine, the lane outline is now derived from its cell count
+     - closed: the floorplan check passes, and the engine was routed on
+       this floorplan with sign-off's placement check passing (r12)
    * - 7
      - The four 256x128 SRAMs leave no room for the west logic, and about
        five hold buffers per SRAM input were not budgeted.
@@ -90,9 +93,10 @@ First review
        are early to cover the 50 ps input hold, and the remaining hold
        buffers are counted.
      - placed and clock-tree runs
-     - open: in the engine's clock tree test runs (r09) the SRAM clocks
-       came up to 89 ps late instead of 60 ps early, and 907 SRAM input
-       pins needed hold repair; no routed engine yet
+     - closed: in the routed engine (r12) the SRAM clock pins arrive at
+       401 to 512 ps at SS, all ahead of the 539 ps register mean, and
+       sign-off finds no SRAM input among its eight hold misses (five
+       scan inputs and three flop data inputs, at most -4.8 ps)
    * - 8
      - Registering ``rpt_ready`` or the AHB control inputs breaks the
        handshakes (a lost or repeated beat, a stale read, a wait state on
@@ -102,7 +106,10 @@ First review
        ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` decode straight
        into the response and the address phase.
      - ``stalls``, ``errors``, sign-off timing of those paths
-     - open: ``stalls`` and ``errors`` pass; sign-off timing of the two paths not run
+     - open: ``stalls`` and ``errors`` pass. In sign-off timing of the
+       routed engine (r12) the AHB control inputs meet setup
+       (``ahb_htrans[1]`` +906.9 ps at SS), but ``rpt_ready`` misses by
+       up to 11.5 ps at SS on 24 bits of the report output register
    * - 9
      - A core reset alone puts ``ch_*`` and ``rpt_*`` out of step with the
        next report.
@@ -118,7 +125,9 @@ First review
      - A lane-enable mask captured at start selects the lanes, and a
        one-lane report is bit-exact.
      - ``one_lane``, idle-lane power script
-     - open: ``one_lane`` passes; no power script yet
+     - closed: ``one_lane`` passes, and ``scripts/idle_power.py`` puts
+       the idle lane at 1.20% of its full-load power on the routed lane
+       (r12)
    * - 11
      - Read-modify-writes on ``ram_nest0`` collide across a symbol boundary
        (cell ID 0, k = 1197 in l = 4 then k = 0 in l = 7), and the last

@@ -4,7 +4,7 @@ Runs
 
 Every flow run that decided something, in order. r05 ran the RTL of commit
 42ace73, r06 that of f5e3ecd, r07 a fresh clone of aaf10db, and r08 to r11
-the RTL of 5f53337 (unchanged since 5f6ba9e), as did r12. Slack is at the slow
+the RTL of 5f53337 (unchanged since 5f6ba9e), as did r12 and r13. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold
 at the fast corner, both with ideal clocks until a clock tree exists and on extracted
 parasitics after routing. Overflow and DRC count stay empty until global
@@ -29,6 +29,9 @@ r11    csi_engine  global route      -280.5   -9,797.4   -1.6       not read    
 r12    csi_lane    sign-off          0        0          +5.7       not read  0      4,044 (65%)      ``r12_engine_full_pass.rst``, rebuilt, SIGNOFF PASS
 r12    csi_engine  global route      -1.6     -1.6       -0.5       0                34,197 (57%)     ``r12_engine_full_pass.rst``
 r12    csi_engine  sign-off          -25.3    -422       -4.8       0         236    33,969 (57%)     ``r12_engine_full_pass.rst``, SIGNOFF FAIL
+r13    csi_lane    sign-off          0        0          +7.2       not read  0      4,058 (65%)      ``r13_engine_repairs.rst``, tie cells, SIGNOFF PASS
+r13    csi_engine  global route      -12.6    -103.4     -26.9      0                34,198 (57%)     ``r13_engine_repairs.rst``
+r13    csi_engine  eco stage         -7.8     -41.6      -13.8      0         0      not read         ``r13_engine_repairs.rst``, routed, eco unfinished
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening

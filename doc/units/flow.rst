@@ -503,7 +503,7 @@ Open points
   should give way to splitting a far leaf net, or clock nets should be
   routed on the layers that the tree's wire estimate assumes.
 * The eco stage's detailed route works over the whole die in every
-  iteration. On the engine of r13, 274 rerouted nets took about 25
+  iteration. On the engine of r13, 274 rerouted nets took about 23
   minutes an iteration, with 1,526 and then 1,176 violations, and it had
   not finished when the session ended.
 
