@@ -245,10 +245,15 @@ the same in ``sta`` and in ``openroad``. Up to r12 the shift sessions
 therefore found no path across a lane pin (34,835 unconstrained endpoints
 on the placed netlists) and failed on the lane boundary rule. Since r13
 the shift sessions take the case value off ``scan_en`` after sourcing the
-shift constraints and keep ``test_mode`` at 1. Clocks then pass the gates,
-and both the scan paths and the function paths are timed at the 10 ns
-shift period. The function paths only add checks there, so a shift session
-can fail on them but not hide a scan path.
+shift constraints, keep ``test_mode`` at 1, and set a false path from
+``scan_en``, which stays at 1 for the whole mode. Clocks then pass the
+gates, and both the scan paths and the function paths are timed at the
+10 ns shift period. The function paths only add checks there, so a shift
+session can fail on them but not hide a scan path. The SE pins, reached
+only from ``scan_en``, are then counted as unconstrained (19,384 of them).
+Without the false path, the first try failed on ``scan_en`` paths into
+``hclk`` registers under the 900 ps crossing bound (-4,633.9 ps), which
+the case value keeps out of the mode.
 
 The two unconstrained endpoints in func mode are the first stages of the
 reset synchronizers. Outside the flow mode ``rst_n`` and ``hresetn`` have no

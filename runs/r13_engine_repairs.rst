@@ -17,7 +17,7 @@ the flow can mend without a new synthesis:
 
 The lane and the engine ran at 8 and 6 threads as before, the engine's
 detailed route and eco stage at 12. The engine reached its eco stage, and
-its reroute was still running when the session ended, so the engine has
+its reroute was stopped unfinished, so that the session could end, and the engine has
 no final database, GDS or sign-off run of r13. Its sign-off figures in the
 README and in ``signoff/pending`` are still those of r12.
 
@@ -128,8 +128,9 @@ moved only the 139 new buffers (at most 7.9 um), and 274 nets lost their
 wires. The detailed route of those nets then took far longer than
 expected: every iteration works over the whole die, and the first two
 took about 23 minutes each at 12 threads (up to 39.2 GB) and left 1,526
-and 1,176 violations. The session ended before the route did, so
-``eco.odb`` was not written.
+and 1,176 violations. At the rate of those iterations it could not
+finish before the session's end, so it was stopped during the third, to
+free the machine for the runs below, and ``eco.odb`` was not written.
 
 The repair itself was tried first in a scratch session on the routed
 database of r12: Vt swaps alone took setup from -25.3 to +1.1 ps (44
@@ -157,9 +158,33 @@ with md5 555d0a70, 99,344 cells), with the benches of this commit:
    sram            9    27.942    27.935   (26.775 / 0.000 / 1.1601)
    Idle engine: idle 4.347 mW / full load 51.519 mW = 8.44% against at most 12%: PASS
 
-The builds took 45 and 63 minutes, the simulations 11 and 2. The lane's
-own idle run on the r13 lane was stopped to keep memory for the detailed
-route, so its figure is still the 1.20% of r12.
+The builds took 45 and 63 minutes, the simulations 11 and 2. The idle
+lane run on the lane of r13 gives 1.20% (0.166 of 13.803 mW), PASS, as
+in r12.
+
+Flat timing script
+==================
+
+The flat run was tried on the routed engine of r12 (its ``final.v`` and
+SPEF were still in the build folder) with the routed lane of r13, a mix
+that belongs to no run, to see the new shift sessions work. Its figures
+are not timing figures of either run.
+
+==========  ======================  =============================  =======
+Session     Setup, hold (ps)        Across the lane pins (ps)      Verdict
+==========  ======================  =============================  =======
+func SS     -25.3, +8.1             setup +130.2, hold +33.4       FAIL
+shift SS    +271.3, +8.1            setup +5,577.7, hold +33.4     PASS
+func FF     +208.0, -4.8            setup +282.5, hold +3.4        FAIL
+shift FF    +543.8, -4.8            setup +5,715.1, hold +3.4      FAIL
+==========  ======================  =============================  =======
+
+In shift mode paths now cross the lane pins (scan inputs into the lanes'
+chains, and the lanes' results into the report unit). The first try left
+``scan_en`` free without a false path and failed at -4,633.9 ps on
+``scan_en`` into ``hclk`` registers under the 900 ps crossing bound,
+paths that the case value keeps out of the mode. The misses are r12's
+own, and the hold miss at FF (-4.8 ps) shows in shift as in func.
 
 Not run
 =======
@@ -167,5 +192,5 @@ Not run
 * The engine's final stage, GDS, sign-off run, scan shift, layout figures,
   picture and flat timing of r13. ``runs/csi_engine_final.png`` still
   shows r12.
-* The flat timing script now leaves ``scan_en`` free in its shift
-  sessions. It has not run since that change.
+* A flat timing run on the layouts of a single run, since the change to
+  its shift sessions.

@@ -505,7 +505,7 @@ Open points
 * The eco stage's detailed route works over the whole die in every
   iteration. On the engine of r13, 274 rerouted nets took about 23
   minutes an iteration, with 1,526 and then 1,176 violations, and it had
-  not finished when the session ended.
+  was stopped before it finished.
 
 * The lane is 25,449 cells against the 9,000 of the plan (and the ceiling
   of 18,000), and the rest of the engine 82,436 against 23,000 (ceiling

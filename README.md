@@ -27,7 +27,7 @@ inputs, clock leaves at their sinks, 0.6 um M8 straps and an eco stage
 that repairs by Vt swaps and hold buffers. The r13 engine was routed with
 no router violation and its eco repair reached +2.4 ps of setup and
 +5.1 ps of hold on the flow's extraction, but the reroute after the
-repair had not finished when the session ended, so none of these fixes
+repair was stopped unfinished, so that the session could end, and none of these fixes
 has a sign-off figure yet (`runs/r13_engine_repairs.rst`). The routed
 engine of r12 is pictured above; the routed lane of r08 is in
 `runs/csi_lane_final.png`.
@@ -61,11 +61,11 @@ its commit.
 | Static IR drop | 3% (engine 2.5%, lane 0.5%) | engine 1.86% (13.0 mV); lane 0.32% (2.21 mV) | r12 (sign-off) |
 | Power | | engine 92.58 mW on the workload, typical, of which 84.62 mW in the lanes (13.84 mW each, from the lane's run) and the SRAMs; lane 13.84 mW | r12, lane r13 (sign-off) |
 | SLVT share | <= 35% of cells over all levels | 26.0% (40,350 of 154,992 cells, routed engine and lanes) | `scripts/layout_figures.py`, r12 |
-| Idle lane power | <= 12% of its full load | 1.20% (0.166 of 13.805 mW, routed lane) | `scripts/idle_power.py`, r12 |
+| Idle lane power | <= 12% of its full load | 1.20% (0.166 of 13.803 mW, routed lane) | `scripts/idle_power.py`, r13 |
 | Idle power | <= 12% of full load | 8.44% (4.347 of 51.519 mW) on the routed engine and lanes of r12 with their SPEF; 8.08% on the synthesized netlists | `scripts/idle_power.py`, r12 netlists run in r13's session |
 | Flops behind clock gates | >= 92% | 96.9% (18,590 of 19,194, routed engine and lanes) | `scripts/layout_figures.py`, r12 |
 | Scan chains | every chain shifts | lane 2 chains (r13) and engine 8 chains (r12) pass on the routed netlists (`final.v`), engine chains 0 to 5 2,710 flops long, 6 2,704, 7 (`hclk`) 230 | `scripts/scan_shift.py`, r12, r13 |
-| Flat timing | both levels' routed netlists and SPEF, SS and FF, both modes | func: setup -25.3 ps SS, hold -4.8 ps FF (the engine's own misses), across the lane pins setup +130.5 ps SS and hold +3.7 ps FF; shift: setup +271.3 ps SS, hold +1.3 ps FF, but no path across the lane pins, since OpenSTA stops a clock at a gate with SE held at 1; all four sessions fail. The shift sessions now leave `scan_en` free and have not run since | `scripts/flat_sta.sh`, r12 |
+| Flat timing | both levels' routed netlists and SPEF, SS and FF, both modes | func: setup -25.3 ps SS, hold -4.8 ps FF (the engine's own misses), across the lane pins setup +130.5 ps SS and hold +3.7 ps FF; shift: setup +271.3 ps SS, hold +1.3 ps FF, but no path across the lane pins, since OpenSTA stops a clock at a gate with SE held at 1; all four sessions fail. The shift sessions now leave `scan_en` free, and a try on r12's engine with r13's lane found paths across the lane pins in shift (setup +5,577.7 ps SS, hold +3.4 ps FF) | `scripts/flat_sta.sh`, r12 |
 | Reset to known outputs | no unknown control output | pass on the synthesized netlists | `scripts/xcheck.sh`, r12 |
 | Gate-level bench | the bench on synthesized and routed netlists | engine 18 of 18 runs pass after the bench fix of 89c3bd1 (the full run failed 9 at seed 3); lane passes | r12 (sign-off) |
 | Equivalence | routed netlist equal to the synthesized one and to the RTL | lane passes; engine: equal to the synthesized netlist except four lane scan inputs (gated with `scan_en` in r13, not yet signed off); against the RTL 2,043 registers differ, from register arrays and state machines that synthesis rebuilds | r12 (sign-off) |
@@ -116,7 +116,7 @@ it (`make early`), took 1,055 s. `make signoff` from an empty `build/` has not b
 r13 both levels ran through make from their placement on, in four calls
 (two stopped in the engine's place stage on faults that were then mended),
 and the lane's sign-off run and scan shift were started with the commands
-above. The engine's eco stage had not finished when the session ended.
+above. The engine's eco stage was stopped before it finished.
 
 ## Documents
 
