@@ -532,7 +532,8 @@ write_db $out/cts_tree.odb
 # Repair
 # Hold is repaired to 10 ps, since flat timing reads a block's hold a few
 # ps worse than the block alone.
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 4
+# No gate cloning: see place.tcl
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_gate_cloning -max_passes 4
 repair_timing -hold -hold_margin 10
 if {$clock_parasitics eq "global_routing"} {
     global_route -start_incremental

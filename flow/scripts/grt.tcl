@@ -42,7 +42,9 @@ estimate_parasitics -global_routing
 # extraction, so that detailed routing starts from met timing.
 set setup_margin 15
 set hold_margin 15
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer" -max_passes 4
+# No gate cloning: see place.tcl
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer" \
+    -skip_gate_cloning -max_passes 4
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

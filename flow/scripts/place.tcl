@@ -53,7 +53,12 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 4
+# No gate cloning in any repair. A clone takes its name from the flat name of
+# its original with a prefix (clone_1_regen/_4307_), and OpenSTA's SPEF
+# reader then looks for a module regen that does not exist: in r17 two
+# cloned clock gates and their two gated clock nets (46 registers) were left
+# without parasitics in the eco stage, the final reports and the views.
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_gate_cloning -max_passes 4
 detailed_placement
 check_placement -verbose
 
