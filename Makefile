@@ -224,11 +224,13 @@ $(LANE_LIBS) &: build/csi_lane/views.digest
 # set of extraction rules, so the SS, TT and FF SPEF files are the same
 # extraction under each corner's name. The openroad sessions write the
 # abstract and supply netlist, the SDC of each mode, and a func-mode
-# Liberty model per corner in a session that loads that corner alone.
+# Liberty model per corner in a session that loads that corner alone, with
+# an early model beside it whose clock-to-output arcs follow the earliest
+# path, for min analysis.
 ENGINE_VIEW_DIR := build/csi_engine/views
 ENGINE_CORNERS := ss tt ff
 ENGINE_VIEWS := $(addprefix $(ENGINE_VIEW_DIR)/csi_engine,.lef .v _pg.v .gds _func.sdc _shift.sdc \
-	$(foreach corner,$(ENGINE_CORNERS),_$(corner).spef _$(corner).lib))
+	$(foreach corner,$(ENGINE_CORNERS),_$(corner).spef _$(corner).lib _$(corner)_early.lib))
 csi_engine_TYPICAL_LIBS := $(TYPICAL_CELL_LIBS) $(SRAM_LIBS) build/csi_lane/csi_lane_typical.lib
 engine_views_INPUTS = build/csi_engine/final.digest build/csi_engine/gds.digest flow/scripts/engine_views.tcl \
 	constraints/csi_engine.sdc constraints/csi_engine_func.sdc constraints/csi_engine_shift.sdc $(LANE_LIBS)

@@ -371,18 +371,19 @@ committed. The lane's own views (``make views-csi_lane``) are inputs here
 and are not handed off. The target runs six openroad sessions one after
 the other, which took about 2 minutes and 2.2 GB each on this engine.
 
-======================  ==========================  ===========  =============================================
-View                    File                        Target       Checked against
-======================  ==========================  ===========  =============================================
-LEF abstract            ``csi_engine.lef``          ``views``    netlist ports and the DEF die area (below)
-Netlist                 ``csi_engine.v``            ``views``    flat timing of the model check
-Netlist with supplies   ``csi_engine_pg.v``         ``views``    instance count of ``csi_engine.v`` only
-GDS                     ``csi_engine.gds``          ``views``    not checked here (copy of ``final.gds``)
-SPEF, SS, TT and FF     ``csi_engine_ss.spef`` ...  ``views``    flat timing of the model check
-SDC, functional         ``csi_engine_func.sdc``     ``views``    model check, as the context's constraints
-SDC, scan shift         ``csi_engine_shift.sdc``    ``views``    not checked
-Liberty, SS, TT and FF  ``csi_engine_ss.lib`` ...   ``views``    ``scripts/check_engine_model.sh`` (below)
-======================  ==========================  ===========  =============================================
+======================  ===============================  =========  ==========================================
+View                    File                             Target     Checked against
+======================  ===============================  =========  ==========================================
+LEF abstract            ``csi_engine.lef``               ``views``  netlist ports and the DEF die area (below)
+Netlist                 ``csi_engine.v``                 ``views``  flat timing of the model check
+Netlist with supplies   ``csi_engine_pg.v``              ``views``  instance count of ``csi_engine.v`` only
+GDS                     ``csi_engine.gds``               ``views``  not checked here (copy of ``final.gds``)
+SPEF, SS, TT and FF     ``csi_engine_ss.spef`` ...       ``views``  flat timing of the model check
+SDC, functional         ``csi_engine_func.sdc``          ``views``  model check, as the context's constraints
+SDC, scan shift         ``csi_engine_shift.sdc``         ``views``  not checked
+Liberty, SS, TT and FF  ``csi_engine_ss.lib`` ...        ``views``  ``scripts/check_engine_model.sh`` (below)
+Liberty, early          ``csi_engine_ss_early.lib`` ...  ``views``  ``scripts/check_engine_model.sh`` (below)
+======================  ===============================  =========  ==========================================
 
 Abstract
 --------
@@ -427,8 +428,27 @@ Liberty models
 --------------
 
 Each model is written by ``write_timing_model`` in functional mode, in a
-session that has only its corner's libraries. Two things about them must
-be known to the parent.
+session that has only its corner's libraries. Each corner comes as a pair.
+``csi_engine_<corner>.lib`` is for max (setup) analysis and
+``csi_engine_<corner>_early.lib`` for min (hold) analysis, loaded as the
+minimum library of the same corner (``read_liberty -min`` in OpenSTA,
+``set_min_library`` elsewhere). Three things about them must be known to
+the parent.
+
+* OpenSTA's model writer builds each clock-to-output arc from the latest
+  path into the output and keeps no early arc. The spread between the
+  latest and the earliest path is large at some outputs. At ``rpt_data``
+  the latest path starts at the two-entry buffer's read select and runs
+  through the output mux, while the earliest starts at an entry register
+  (at FF in r17, 544.2 and 470.0 ps from the ``clk`` edge at
+  ``rpt_data[0]``), and ``ahb_hrdata`` spreads by up to 390.9 ps at SS. A
+  late model alone would show that much hold slack that is not there. The
+  views session therefore reads the latest and the earliest arrival at
+  every output and edge, without derates as the model writer times them,
+  and writes the early model as a copy of the late one whose
+  clock-to-output tables are moved down by the difference (202 tables per
+  corner). The session stops if an output has a timed path but no arc, or
+  an arc but no path, or paths from two clocks.
 
 * The arcs count from the ``clk`` and ``hclk`` pins and contain the
   engine's clock tree. The budgets of `Timing at the boundary`_ count from
@@ -468,25 +488,27 @@ because the models are nominal, the flat slack is taken a second time
 with the derates unset, and the model is held to that figure. The derated
 flat slack is printed alongside.
 
-The agreement demanded per group follows from what the model leaves out.
-An input has its own setup and hold arc per clock, so only the input
+The model side times setup with the late model and hold with the early
+one. The agreement demanded per group follows from what the models leave
+out. An input has its own setup and hold arc per clock, so only the input
 driver, which sees the model's pin capacitance instead of the routed net,
-and the table interpolation differ. An output has a single
-clock-to-output arc built on the late path, so its hold slack in the model
-is larger by the spread between the late and the early path into the
-port.
+and the table interpolation differ. An output's arc is a table over the
+load, taken from the output's driver, so the port load of the SDC falls
+between its points, and the late path's slews add to it at setup.
 
 ==================================  ==========  =========
 Group                               Setup (ps)  Hold (ps)
 ==================================  ==========  =========
 ``re_*``, ``ch_*`` inputs           10          10
 ``rpt_ready``, AHB inputs           10          10
-``ch_ready``, ``rpt_*``, AHB out    15          20
+``ch_ready``, ``rpt_*``, AHB out    15          10
 ==================================  ==========  =========
 
-We set these limits after the first SS comparison, whose largest
-differences were +17.5 ps on ``rpt_*`` hold and +13.0 ps on AHB output
-setup. TT and FF stayed within them.
+The limits come from the first SS comparison, on r12's views, whose
+largest differences were +13.0 ps on AHB output setup and, before the
+early models, +17.5 ps on ``rpt_*`` hold. With the early models the
+largest output hold difference on r17's views is -5.7 ps (``rpt_*`` at
+SS), and the output hold limit was lowered from 20 to 10 ps.
 
 Results on the routed engine of r12 (its final database, flat setup slack
 -25.3 ps at SS), with the lane's views of r14, whose ports are the same.
@@ -512,11 +534,11 @@ AHB outputs         setup   723.0 / 709.9 (679.2)     904.1 / 894.6 (873.1)     
 AHB outputs         hold    129.7 / 128.2 (121.4)     89.2 / 87.4 (82.6)        65.1 / 64.4 (60.8)
 ==================  ======  ========================  ========================  ========================
 
-A wrong model fails. We copied the SS model into a scratch folder and
-scaled the ``cell_rise`` table of the ``clk`` to ``ch_ready`` arc by 1.05,
-about 32 ps at the port's load, and ran
-``scripts/check_engine_model.sh --models DIR --corners ss``. It failed on
-both ``ch_ready`` checks and nothing else:
+A wrong model fails. In a scratch folder, the ``cell_rise`` table of the
+``clk`` to ``ch_ready`` arc in a copy of r12's SS model was scaled by 1.05
+(about 32 ps at the port's load), and
+``scripts/check_engine_model.sh --models DIR --corners ss`` failed on both
+``ch_ready`` checks and nothing else (limits of that time):
 
 .. code-block:: text
 
@@ -528,46 +550,48 @@ The good model gives +7.3 and +11.3 ps on the same two checks. The other
 twelve figures were the same in both runs, and the script exited with 1.
 A model folder without the SDC, a corner without its model and an unknown
 corner each stop the script with FAIL before any timing is run. A figure
-line that cannot be parsed also fails, but we have not forced one.
+line that cannot be parsed also fails, but no such line has been forced.
 
-Results on the routed engine of r17 (``make views`` from r17's final
-database, then ``scripts/check_engine_model.sh``, 299 s): 37 of the 42
-checks pass and the script exits with 1. Model against flat without
-derates, in ps:
+Results on the routed engine of r17, with the views rebuilt from r17's
+final database by the views recipe after the early models were added
+(three model sessions of about 2 minutes each, then
+``scripts/check_engine_model.sh``): all 42 checks pass and the script
+exits with 0. Model against flat without derates, in ps:
 
-==================  ======  ====================  ====================  ====================
-Group               Check   SS                    TT                    FF
-==================  ======  ====================  ====================  ====================
-``re_*``            setup   144.6 / 144.5         260.9 / 260.7         321.9 / 321.4
-``re_*``            hold    182.8 / 181.6         118.4 / 118.1         74.2 / 74.4
-``ch_*`` inputs     setup   133.3 / 133.3         259.2 / 259.0         324.9 / 324.4
-``ch_*`` inputs     hold    179.9 / 178.7         114.2 / 113.9         71.7 / 71.9
-``ch_ready``        setup   260.7 / 255.7         322.3 / 319.2         356.4 / 354.6
-``ch_ready``        hold    214.2 / 191.5 FAIL    148.4 / 133.0         112.2 / 99.9
-``rpt_ready``       setup   132.9 / 131.7         227.8 / 226.7         277.9 / 276.9
-``rpt_ready``       hold    198.4 / 198.8         128.9 / 129.5         89.5 / 90.2
-``rpt_*`` outputs   setup   82.2 / 74.5           187.2 / 181.8         247.2 / 242.9
-``rpt_*`` outputs   hold    209.2 / 113.6 FAIL    142.6 / 70.4 FAIL     106.0 / 47.0 FAIL
-AHB inputs          setup   726.5 / 726.8         859.1 / 858.8         932.3 / 931.8
-AHB inputs          hold    49.0 / 48.2           31.3 / 31.0           20.5 / 20.6
-AHB outputs         setup   720.7 / 715.6         892.1 / 889.0         982.0 / 980.0
-AHB outputs         hold    153.0 / 143.3         104.8 / 97.8          76.1 / 71.6
-==================  ======  ====================  ====================  ====================
+=================  =====  =============  =============  =============
+Group              Check  SS             TT             FF
+=================  =====  =============  =============  =============
+``re_*``           setup  144.6 / 144.5  260.9 / 260.7  321.9 / 321.4
+``re_*``           hold   182.8 / 181.6  118.4 / 118.1  74.2 / 74.4
+``ch_*`` inputs    setup  133.3 / 133.3  259.2 / 259.0  324.9 / 324.4
+``ch_*`` inputs    hold   179.9 / 178.7  114.2 / 113.9  71.7 / 71.9
+``ch_ready``       setup  260.7 / 255.7  322.3 / 319.2  356.4 / 354.6
+``ch_ready``       hold   187.0 / 191.5  130.3 / 133.0  98.2 / 99.9
+``rpt_ready``      setup  132.9 / 131.7  227.8 / 226.7  277.9 / 276.9
+``rpt_ready``      hold   198.4 / 198.8  128.9 / 129.5  89.5 / 90.2
+``rpt_*`` outputs  setup  82.2 / 74.5    187.2 / 181.8  247.2 / 242.9
+``rpt_*`` outputs  hold   107.9 / 113.6  66.6 / 70.4    44.2 / 47.0
+AHB inputs         setup  726.5 / 726.8  859.1 / 858.8  932.3 / 931.8
+AHB inputs         hold   49.0 / 48.2    31.3 / 31.0    20.5 / 20.6
+AHB outputs        setup  720.7 / 715.6  892.1 / 889.0  982.0 / 980.0
+AHB outputs        hold   138.9 / 143.3  95.1 / 97.8    69.8 / 71.6
+=================  =====  =============  =============  =============
 
-The ``rpt_*`` output hold of the models is 59.0 to 95.6 ps larger than the
-flat figure at every corner, far beyond the 20 ps allowed. This is the
-spread that the model leaves out by design (its single clock-to-output arc
-keeps the late path). Since 0adba9c the report data leave through a mux
-whose select comes from a flop of the two-entry output buffer, while the
-data come from the entry flops, which would part the early and late paths
-into a ``rpt_data`` pin widely; that cause is read from the RTL, and the
-paths have not been traced. The macro itself meets hold
-there (+47.0 ps at FF in the flat run, +44.2 ps with derates), but an
-integrator timing hold against these models would see up to 95.6 ps that
-is not there. ``ch_ready`` hold at SS misses the 20 ps bound by 2.7 ps for
-the same reason, on a smaller spread. These views are therefore not fit for
-hand-off; the check stands as a listed miss until the models carry the
-early path of each output.
+Before the early models, the same views failed 5 of the 42 checks. The
+late model gave 59.0 to 95.6 ps more ``rpt_*`` output hold than the flat
+timing at every corner, and 22.7 ps more ``ch_ready`` hold at SS. With
+the late model loaded as the early one as well, the check fails again at
+FF (``scripts/check_engine_model.sh --models DIR --corners ff``):
+
+.. code-block:: text
+
+   FAIL ff ch_ready hold: model 112.2 ps, flat 99.9 ps, difference +12.3 ps of 10 allowed (flat with derates 94.49 ps)
+   FAIL ff rpt_out hold: model 106.0 ps, flat 47.0 ps, difference +59.0 ps of 10 allowed (flat with derates 44.21 ps)
+   FAIL model ff: ch_ready hold, rpt_out hold
+
+The other twelve figures were those of the good pair, and the script exited
+with 1. A model folder without the early model stops the script with FAIL
+before any timing is run.
 
 Open items of sign-off
 ======================

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Engine Liberty models against the flat timing of the routed engine
+# Engine Liberty models (late and early, per corner) against the flat timing
+# of the routed engine
 # usage: scripts/check_engine_model.sh [--out DIR] [--models DIR] [--corners "ss tt ff"]
 set -uo pipefail
 export TMPDIR=/tmp
@@ -73,8 +74,9 @@ echo "# written by scripts/check_engine_model.sh" > "$summary"
 for corner in $corners; do
     lane_lib=build/csi_lane/csi_lane_${lane_corner[$corner]}.lib
     model=$models/csi_engine_$corner.lib
+    early_model=$models/csi_engine_${corner}_early.lib
     verdict=""
-    for file in "$lane_lib" "$model"; do
+    for file in "$lane_lib" "$model" "$early_model"; do
         if [[ ! -f $file ]]; then
             verdict="FAIL model $corner: $file missing"
         fi
@@ -92,7 +94,8 @@ for corner in $corners; do
     fi
     if [[ -z $verdict ]]; then
         CHECK_CORNER=$corner CHECK_SIDE=model CHECK_REPORTS=$reports \
-        CHECK_LIBS="$model ${cell_libs[$corner]}" CHECK_CONTEXT=$context CHECK_SDC=$sdc \
+        CHECK_LIBS="$model ${cell_libs[$corner]}" CHECK_EARLY_MODEL=$early_model \
+        CHECK_CONTEXT=$context CHECK_SDC=$sdc \
             timeout 600 sta -no_init -no_splash -threads 2 -exit scripts/check_engine_model.tcl \
             > "$reports/model_$corner.log" 2>&1
         result=$?

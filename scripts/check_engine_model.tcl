@@ -9,23 +9,30 @@ set problems {}
 # of each, in ps for setup and hold
 # Inputs have a setup and a hold arc of their own per clock, so only the
 # input driver and the model's table interpolation differ: 10 ps. An output
-# has one clock-to-output arc, built on the late path, so the model adds
-# the spread between the late and the early path to its hold slack: up to
-# 17.5 ps at SS on rpt_data, hence 20 ps for output hold and 15 ps for
-# output setup, where the port load comes in as well.
+# has a clock-to-output arc built on its latest path in the model and on
+# its earliest path in the early model, each a table over the load from
+# the output's driver: 10 ps for hold, and 15 ps for setup, where the
+# difference between the port load of the SDC and the table's load points
+# adds to the latest path's clock and data slews (r17's views: up to 7.7
+# ps at SS on rpt_*).
 set groups {
     re_in     input  {re_*}                                10 10
     ch_in     input  {ch_valid ch_first ch_id* ch_data*}   10 10
-    ch_ready  output {ch_ready}                            15 20
+    ch_ready  output {ch_ready}                            15 10
     rpt_ready input  {rpt_ready}                           10 10
-    rpt_out   output {rpt_valid rpt_last rpt_data*}        15 20
+    rpt_out   output {rpt_valid rpt_last rpt_data*}        15 10
     ahb_in    input  {ahb_*}                               10 10
-    ahb_out   output {ahb_*}                               15 20
+    ahb_out   output {ahb_*}                               15 10
 }
 
 suppress_msg 1212
 foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
+}
+# The model side times min paths with the early model of the same corner,
+# as the parent does (read_liberty -min)
+if {$side eq "model"} {
+    read_liberty -min $::env(CHECK_EARLY_MODEL)
 }
 
 proc worst_slack_of {direction patterns delay} {
