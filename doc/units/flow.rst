@@ -210,6 +210,14 @@ dont_touch, so that later buffer removal keeps it. In r12, 45 engine ports
 met logic directly. Electrical repair, legal placement and a setup repair
 follow.
 
+No timing repair in the flow clones gates (``-skip_gate_cloning``). A
+clone is named after the flat name of its original with a prefix, such as
+``clone_1_regen/_4307_``, and OpenSTA's SPEF reader splits that name at
+the slash and looks for a module ``clone_1_regen``. In r17 two cloned
+clock gates and the gated clock nets of 46 registers were left without
+parasitics (STA-1648 and STA-1650) in the eco stage, the final reports
+and the hand-off views, while sign-off's own extraction saw them.
+
 Clocking
 ========
 
