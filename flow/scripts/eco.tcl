@@ -93,6 +93,12 @@ puts [format "eco: %d Vt swaps for setup, setup %.1f ps, hold %.1f ps, %s" $swap
 # each one from its endpoint back to its launching register, and swaps
 # every cell on the way whose output still has the setup guard, until the
 # endpoint meets the margin. A cell swapped twice goes from SLVT to RVT.
+# If the endpoint still misses, its capture flop is swapped too, where the
+# flop's outputs and its data pin keep the guard. In r18 the Vt swaps on
+# the paths left the engine's hold at -0.3 ps at FF, on a path whose cells
+# were all RVT already, and the stage went on to buffers and a whole-die
+# reroute; swapping that path's capture flop from LVT to RVT gave it
+# +3.4 ps with setup unchanged, in a scratch session on the routed database.
 # After replace_cell the search's running worst slack keeps stale entries
 # (a scratch session on r16's routed engine read -1545.7 ps of setup after
 # 68 swaps, where a full path search read +1.8 ps), so each round ends by
@@ -147,6 +153,35 @@ proc hold_vt_swaps {margin guard rounds} {
                 }
                 replace_cell $inst $slower
                 incr swapped
+            }
+            # The capture register itself, once its path has no faster
+            # cell left. A slower flop's hold time at D or SI can be shorter
+            # or longer, so the swap stays only where the endpoint gains.
+            set pin [get_pins -quiet $endpoint]
+            if {$pin eq "" || [endpoint_hold $endpoint] >= $margin} {
+                continue
+            }
+            set inst [$pin instance]
+            set master [get_property $inst ref_name]
+            set slower [slower_flavour $master]
+            if {$slower eq "" || ![regexp {^(ASYNC_DFF|DFF|SDF)} $master]
+                    || [get_property $pin slack_max] < $guard} {
+                continue
+            }
+            set room 1
+            foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+                if {[get_property $output slack_max] < $guard} {
+                    set room 0
+                }
+            }
+            if {$room} {
+                set held [endpoint_hold $endpoint]
+                replace_cell $inst $slower
+                if {[endpoint_hold $endpoint] > $held} {
+                    incr swapped
+                } else {
+                    replace_cell $inst $master
+                }
             }
         }
         sta::delays_invalid
