@@ -35,8 +35,21 @@ proc extracted_timing {db spef} {
     return [list $setup $hold]
 }
 
+# Liberty slew and capacitance limits count as misses too. In r19 the
+# routed engine met setup and hold after the swaps, but sign-off failed its
+# electrical check on one net, place8629/Y to report/_5021_/A2 and
+# place8628/A, 123 um of wire with 34.3 fF: 152.6 ps at the driver and
+# 378.8 ps at the far load at SS against the 320 ps limit. The wire alone
+# gives about 350 ps there, so no swap of the driver mends it; only a
+# buffer along the net does.
+proc limit_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 lassign [extracted_timing $out/route.odb $out/eco_before.spef] setup hold
-if {$setup >= 0.0 && $hold >= 0.0} {
+set limits [limit_misses]
+puts "eco: $limits slew and capacitance misses on the extraction"
+if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0} {
     puts "eco: timing met, routed database passed on"
     # a copy keeps its source's time, which make would take for stale
     file copy -force $out/route.odb $out/eco.odb
@@ -202,7 +215,7 @@ if {$hold < $hold_margin} {
     set hold [sta::worst_slack -min]
     puts [format "eco: %d Vt swaps for hold, setup %.1f ps, hold %.1f ps, %s" $hold_swaps $setup $hold [vt_shares]]
 }
-if {$setup >= 0.0 && $hold >= 0.0} {
+if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0} {
     puts "eco: met by Vt swaps, no wire changed"
     write_db $out/eco.odb
     exit
@@ -213,10 +226,25 @@ if {$setup >= 0.0 && $hold >= 0.0} {
 # on a net that it could not rebuild (RSZ-0074). If the repair stops, the
 # routed database with its swaps is passed on and the final stage's reports
 # show the misses.
+# Slew and capacitance first, without margin: in r19 17 pins lay over 304 ps
+# and 134 over 272 ps, and a margin would rebuffer and reroute their nets too.
+if {$limits > 0} {
+    repair_design -slew_margin 0 -cap_margin 0
+    puts [format "eco: after repair_design %d slew and capacitance misses, setup %.1f ps, hold %.1f ps" \
+        [limit_misses] [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+# Setup and hold repair only where the swaps left a miss, so that a repair
+# for the limits alone adds no hold buffer for the margin.
+set setup_repair [expr {[sta::worst_slack -max] < 0.0}]
+set hold_repair [expr {[sta::worst_slack -min] < 0.0}]
 if {[catch {
-    repair_timing -setup -sequence "sizeup" -skip_pin_swap -skip_gate_cloning -skip_size_down \
-        -skip_buffering -skip_buffer_removal -skip_last_gasp -max_passes 4
-    repair_timing -hold -hold_margin $hold_margin
+    if {$setup_repair} {
+        repair_timing -setup -sequence "sizeup" -skip_pin_swap -skip_gate_cloning -skip_size_down \
+            -skip_buffering -skip_buffer_removal -skip_last_gasp -max_passes 4
+    }
+    if {$hold_repair} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
 } message]} {
     puts "eco: repair stopped ($message), routed database passed on with its Vt swaps"
     write_db $out/eco.odb
@@ -229,7 +257,7 @@ if {[catch {
 # short of the margin gets one buffer at its pin a round, as long as its
 # setup slack leaves room. The path ends are read out first, because a
 # later timing query invalidates them.
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$hold_repair && $round < 6} {incr round} {
     set misses {}
     foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
             -group_path_count 500 -endpoint_path_count 1] {
