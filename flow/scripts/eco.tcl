@@ -226,12 +226,72 @@ if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0} {
 # on a net that it could not rebuild (RSZ-0074). If the repair stops, the
 # routed database with its swaps is passed on and the final stage's reports
 # show the misses.
-# Slew and capacitance first, without margin: in r19 17 pins lay over 304 ps
-# and 134 over 272 ps, and a margin would rebuffer and reroute their nets too.
+# Slew and capacitance first, one buffer a net
+# repair_design stops on this database with RSZ-0074 (a net it cannot
+# rebuild from global routes), as it did in r19b. Each net with a pin over
+# its limit gets one buffer instead, halfway between its driver and the
+# loads over the limit, which it then drives. Only the nets of pins over
+# the limit are touched: in r19 17 pins lay over 304 ps and 134 over
+# 272 ps, and a margin would have rebuffered and rerouted their nets too.
+proc limit_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    if {[llength $pins] != [limit_misses]} {
+        error "eco: [llength $pins] violating pins read from the report, [limit_misses] counted"
+    }
+    return [lsort -unique $pins]
+}
+
+proc pin_location {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
 if {$limits > 0} {
-    repair_design -slew_margin 0 -cap_margin 0
-    puts [format "eco: after repair_design %d slew and capacitance misses, setup %.1f ps, hold %.1f ps" \
-        [limit_misses] [sta::worst_slack -max] [sta::worst_slack -min]]
+    set far {}
+    foreach name [limit_violators] {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        set loads {}
+        if {[get_property $pin direction] eq "input"} {
+            set loads [list $pin]
+        } else {
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                lappend loads $load
+            }
+        }
+        dict lappend far [get_full_name $net] {*}$loads
+    }
+    set added 0
+    dict for {name loads} $far {
+        set driver [lindex [get_pins -of_objects [get_nets $name] -filter "direction == output"] 0]
+        lassign [pin_location $driver] dx dy
+        set sx 0.0
+        set sy 0.0
+        foreach load $loads {
+            lassign [pin_location $load] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set x [expr {($dx + $sx / [llength $loads]) / 2.0}]
+        set y [expr {($dy + $sy / [llength $loads]) / 2.0}]
+        set buffer eco_limit_$added
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+            -buffer_name $buffer -net_name ${buffer}_net
+        puts [format "eco: %s on %s at (%.1f, %.1f) drives %d loads" $buffer $name $x $y [llength $loads]]
+        incr added
+    }
+    sta::delays_invalid
+    sta::arrivals_invalid
+    puts [format "eco: %d limit buffers, %d slew and capacitance misses left, setup %.1f ps, hold %.1f ps" \
+        $added [limit_misses] [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 # Setup and hold repair only where the swaps left a miss, so that a repair
 # for the limits alone adds no hold buffer for the margin.
