@@ -285,24 +285,26 @@ copy of the lane's ``place.v``.
 What is not checked
 ===================
 
-* The flat run last ran on the routed netlists and flow SPEF of r17, at
-  commit e317028 (535 s, 2.8 GB), and all four sessions passed. Every net
-  with a load was annotated (1,797 drivers have no load). The shift
-  sessions, which leave ``scan_en`` free, ran for the first time there and
-  counted 19,556 unconstrained endpoints, the SE pins.
+* The flat run last ran on the routed netlists and flow SPEF of r19
+  (``runs/r19_clean_run.rst``), at commit 3b2c3bf, and all four sessions
+  passed. Every net with a load was annotated (1,797 drivers have no
+  load). The shift sessions, which leave ``scan_en`` free, counted 19,556
+  unconstrained endpoints, the SE pins. Flat func hold at FF (+1.9 ps) is
+  1.5 ps worse than sign-off's, which times the lanes by their Liberty
+  views.
 
   ==========  =========  =========  ======================  ======================  ======
   Session     Setup ps   Hold ps    Setup across lane pins  Hold across lane pins   Result
   ==========  =========  =========  ======================  ======================  ======
-  func slow   +2.0       +23.0      +101.0                  +48.6                   PASS
-  shift slow  +204.6     +23.0      +5,484.9                +48.6                   PASS
-  func fast   +226.5     +1.8       +412.4                  +17.2                   PASS
-  shift fast  +457.1     +1.8       +5,664.7                +17.2                   PASS
+  func slow   +3.1       +26.2      +67.4                   +63.7                   PASS
+  shift slow  +188.4     +26.2      +5,486.8                +63.7                   PASS
+  func fast   +209.3     +1.9       +405.2                  +13.8                   PASS
+  shift fast  +453.5     +3.4       +5,671.3                +13.8                   PASS
   ==========  =========  =========  ======================  ======================  ======
 
-* The layout figures last ran on the routed databases of r17: starting
-  utilization 54.0% (engine) and 60.0% (lane), SLVT share 28.5% (41,616
-  of 146,099 cells), 96.9% of flops behind clock gates (18,764 of
+* The layout figures last ran on the routed databases of r19: starting
+  utilization 54.0% (engine) and 60.0% (lane), SLVT share 28.4% (41,153
+  of 144,937 cells), 96.9% of flops behind clock gates (18,764 of
   19,359), all passing.
 * The fakeram views exist at the typical corner only. The flat run times
   them with the constraints' 10% derate at both corners, so every path
@@ -354,12 +356,15 @@ this session's first route
 Results
 -------
 
-On r17's routed layouts (``runs/r17_tree_and_eco.rst``) the lane passes at
-all three corners: ``clk`` registers 222.5 to 250.9 ps at SS (spread
-28.4 ps), 137.9 to 158.3 ps late at FF, worst clock pin slew 25.1 ps at
-SS and 21.4 ps at TT. The engine fails at SS, where the session stops:
-``clk`` registers 617.5 to 763.9 ps, a spread of 146.4 ps over the 50 ps
-limit, ``hclk`` 159.4 to 176.0 ps, and 9 clock pins over 60 ps of slew at
-SS (worst 64.5 ps at ``lane_0/clk``; sign-off's TT figure is 43.6 ps).
-The spread comes from the tree stage's balance on global routes, which
-placed no buffer in r17 and has been mended since.
+On r19's routed layouts (``runs/r19_clean_run.rst``) the lane passes at
+all three corners: ``clk`` registers 222.6 to 251.1 ps at SS (spread
+28.5 ps), 138.0 to 158.4 ps late at FF, worst clock pin slew 24.2 ps at
+SS and 20.5 ps at TT. The engine fails at SS on the spread alone:
+``clk`` registers 703.2 to 770.6 ps, 67.5 ps over the 50 ps limit
+(74.3 ps at TT, 76.9 ps at FF), ``hclk`` 159.4 to 176.0 ps. Its worst
+clock pin slew is 47.5 ps at TT (sign-off's figure is 30.6 ps), and 64.0 ps
+at SS on ``lane_0/clk``, the one pin over 60 ps there. The tree stage's
+balance on global routes ended within 35.0 ps (774.0 to 809.0 ps), so the
+rest of the spread comes between the global-route estimate and the
+extraction of the routed clock nets. In r17, before the balance was
+mended, the spread was 146.4 ps.

@@ -176,33 +176,33 @@ pin is the insertion delay that the chip's tree must allow for. Either the
 chip's tree delivers the edge to the ``clk`` pin early by that delay,
 relative to the chip flops that talk to the instance, or the chip's side of
 every budget shrinks by it. These figures are from the hand-off views of
-the routed engine of r12, late and early at each corner.
+the routed engine of r19 (``scripts/check_engine_model.sh``, which names
+each reference register), late and early at each corner, without OCV
+derates:
 
 =======  ==================================  ==================================
 Corner   ``clk`` reference, late / early ps  ``hclk`` reference, late / early ps
 =======  ==================================  ==================================
-SS       507.3 / 489.0                       138.8 / 132.9
-TT       391.9 / 381.3                       104.6 / 100.5
-FF       331.3 / 320.6                       86.4 / 83.3
+SS       705.6 / 687.3                       163.7 / 157.9
+TT       544.4 / 532.0                       124.7 / 120.7
+FF       454.4 / 445.5                       103.4 / 100.5
 =======  ==================================  ==================================
 
-The register clock tree has changed since then. r17, the latest routed
-engine, reports these arrivals at the final stage on its extraction:
+The reference registers are ``canc/acc/term_rows[1][24]`` at SS,
+``nest/d_value[69]`` at TT and ``chq/entry[3][2]`` at FF for ``clk``, and
+registers of the AHB register block for ``hclk``. r19's final stage reports
+these arrivals at all registers on its extraction:
 
 =======  =========  ==================  ======  ==================  ======
 Clock    Registers  Late (SS) ps        Spread  Early (FF) ps       Spread
 =======  =========  ==================  ======  ==================  ======
-clk      11,650     617.5 to 763.9      146.4   338.8 to 448.0      109.3
-hclk     227        159.4 to 176.0      16.6    85.1 to 98.5        13.4
+clk      11,650     703.2 to 770.6      67.5    383.4 to 452.0      68.5
+hclk     227        159.4 to 176.0      16.6    85.0 to 98.5        13.5
 =======  =========  ==================  ======  ==================  ======
 
-r17's sign-off run puts the mean ``clk`` arrival at the port registers at
-640.2 ps at SS, 494.1 ps at TT and 412.6 ps at FF, and the mean ``hclk``
-arrival at 160.9, 122.8 and 102.1 ps, so the ``clk`` reference of the next
-views will be about 130 ps later than r12's at SS. The ``clk`` spread is
-146.4 ps at SS because the tree stage's balance on global routes placed no
-buffer in r17; the flow has been mended since, and the table will be
-replaced by the figures of the next run. The two instances have the same insertion delay, and
+r19's sign-off run puts the mean ``clk`` arrival at the port registers at
+697.0 ps at SS, 538.6 ps at TT and 450.2 ps at FF, and the mean ``hclk``
+arrival at 161.0, 122.8 and 102.0 ps. The two instances have the same insertion delay, and
 the skew between their ``clk`` pins is the chip's, since no path inside the
 macro joins them.
 

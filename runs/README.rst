@@ -5,7 +5,7 @@ Runs
 Every flow run that decided something, in order. r05 ran the RTL of commit
 42ace73, r06 that of f5e3ecd, r07 a fresh clone of aaf10db, and r08 to r11
 the RTL of 5f53337 (unchanged since 5f6ba9e), as did r12 and r13. r14 to r17
-ran the RTL of 0adba9c, the new freeze. Slack is at the slow
+ran the RTL of 0adba9c, the new freeze, and so did r18 and r19. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold
 at the fast corner, both with ideal clocks until a clock tree exists and on extracted
 parasitics after routing. Overflow and DRC count stay empty until global
@@ -46,12 +46,18 @@ r17    csi_lane    sign-off          +57.1    0          +11.5      0         0 
 r17    csi_engine  clock tree        -11.3               +6.9                        33,740 (56%)     ``r17_tree_and_eco.rst``, fine gates at their loads, 3,816 hold buffers
 r17    csi_engine  global route      +3.5     0          +10.5      0                33,920 (57%)     ``r17_tree_and_eco.rst``, 975 hold buffers, 3,537 in all
 r17    csi_engine  sign-off          +2.0     0          +1.8       0         0      33,692 (56.5%)   ``r17_tree_and_eco.rst``, SIGNOFF FAIL (electrical slew, 16 pins); eco by 54 Vt swaps
+r18    csi_lane    sign-off          +48.8    0          +11.8      0         0      not read         ``r19_clean_run.rst``, fresh clone, SIGNOFF PASS (release)
+r18    csi_engine  eco stage         +3.1     0          -10.6      0         0                       ``r19_clean_run.rst``, before repair; stopped in the whole-die eco reroute
+r19    csi_lane    sign-off          +48.8    0          +11.8      0         0      3,982 (64%)      ``r19_clean_run.rst``, fresh clone, empty build folder, SIGNOFF PASS (release), hold buffers 577 tree + 645 global route
+r19    csi_engine  clock tree        -31.5               +7.6                        33,711 (56%)     ``r19_clean_run.rst``, 3,638 hold buffers
+r19    csi_engine  global route      +2.7     0          +13.3      0                33,843 (56%)     ``r19_clean_run.rst``, 137 slew buffers, 3,227 hold buffers in all
+r19    csi_engine  sign-off          +3.1     0          +3.4       0         0      33,615 (56.4%)   ``r19_clean_run.rst``, SIGNOFF FAIL (electrical slew, 2 pins of one net); eco by 57 Vt swaps
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening
 unit, the canceller and the lane are in ``unit_trial_synthesis.rst``.
 
-``csi_engine_final.png`` is the routed engine of r17,
+``csi_engine_final.png`` is the routed engine of r19,
 ``csi_engine_place.png`` the placed engine of r11,
 ``csi_lane_place.png`` the placed lane of r05 and ``csi_lane_final.png``
 the routed lane of r08, written by ``make runs/LEVEL_place.png`` and
