@@ -24,9 +24,9 @@ For the floorplan of r12, the cells took 11,694 um2 and the macros 20,649
 um2 (Layout figures and flat timing, Layout figures). That gives 59,894 um2
 of core, 199.82 um of height at 1.5:1, rounded to 741 rows, so the core is
 299.376 x 200.07 um and the die 301.536 x 202.23 um (60,980 um2 in r12's
-sign-off). r14 synthesized the RTL of the new freeze to 81,454 cells with a
-lane of 6,418.82 um2, so its outline will differ slightly from r12's. No
-engine run of that RTL has recorded its outline yet. The outline goal of
+sign-off). With the RTL of the current freeze, r19's floorplan took 11,791
+um2 of cells and 20,602 um2 of macros, and its core is 299.862 x 200.07 um
+and its die 302.022 x 202.23 um (61,077.9 um2 in r19's sign-off). The outline goal of
 sign-off holds the die to 61,600 um2 at most.
 
 Each instance may be placed at R0, MX, MY or R180. A quarter turn is not
@@ -121,12 +121,12 @@ maximum M6 width (M6.W.2) in r12.
 The static drop allowed inside the macro is 2.5% of the supply (17.5 mV),
 the engine grid's share of a 3% budget of which the lanes keep 0.5%.
 Whatever the chip's grid loses before the straps comes on top. The latest
-recorded figure is 1.86% (13.0 mV) from the sign-off run of r12. That run
-still had the earlier M8 straps of 1.6 um at a 21.6 um pitch, and the figure
-will be updated with the first sign-off run on the current grid.
+recorded figure is 1.72% (12.07 mV) from the sign-off run of r19, on the
+current grid with 0.6 um M8 straps, fed over the 14 pin shapes of each
+supply on M9 with ideal supplies there.
 
-The r12 sign-off run also gives 92.58 mW per instance at TT on the
-workload, of which 84.62 mW is in the lanes and SRAMs. The SRAMs are taken
+The r19 sign-off run also gives 92.44 mW per instance at TT on the
+workload, of which 84.34 mW is in the lanes and SRAMs. The SRAMs are taken
 at 4.5 mW per 256x128, 2 mW per 128x64 and 3 mW for the 256x64 in the power
 and drop figures. These are estimates, because the kit's SRAM models are
 abstract and carry typical timing only.
@@ -552,35 +552,36 @@ A model folder without the SDC, a corner without its model and an unknown
 corner each stop the script with FAIL before any timing is run. A figure
 line that cannot be parsed also fails, but no such line has been forced.
 
-Results on the routed engine of r17, with the views rebuilt from r17's
-final database by the views recipe after the early models were added
-(three model sessions of about 2 minutes each, then
-``scripts/check_engine_model.sh``): all 42 checks pass and the script
-exits with 0. Model against flat without derates, in ps:
+Results on the routed engine of r19 (``runs/r19_clean_run.rst``), with the
+views built by ``make views`` in that run's clone (811 s, three model
+sessions among them) and then ``scripts/check_engine_model.sh`` (337 s):
+all 42 checks pass and the script exits with 0. The largest difference is
++7.6 ps, on ``rpt_*`` output setup at SS. Model against flat without
+derates, in ps:
 
 =================  =====  =============  =============  =============
 Group              Check  SS             TT             FF
 =================  =====  =============  =============  =============
-``re_*``           setup  144.6 / 144.5  260.9 / 260.7  321.9 / 321.4
-``re_*``           hold   182.8 / 181.6  118.4 / 118.1  74.2 / 74.4
-``ch_*`` inputs    setup  133.3 / 133.3  259.2 / 259.0  324.9 / 324.4
-``ch_*`` inputs    hold   179.9 / 178.7  114.2 / 113.9  71.7 / 71.9
-``ch_ready``       setup  260.7 / 255.7  322.3 / 319.2  356.4 / 354.6
-``ch_ready``       hold   187.0 / 191.5  130.3 / 133.0  98.2 / 99.9
-``rpt_ready``      setup  132.9 / 131.7  227.8 / 226.7  277.9 / 276.9
-``rpt_ready``      hold   198.4 / 198.8  128.9 / 129.5  89.5 / 90.2
-``rpt_*`` outputs  setup  82.2 / 74.5    187.2 / 181.8  247.2 / 242.9
-``rpt_*`` outputs  hold   107.9 / 113.6  66.6 / 70.4    44.2 / 47.0
-AHB inputs         setup  726.5 / 726.8  859.1 / 858.8  932.3 / 931.8
-AHB inputs         hold   49.0 / 48.2    31.3 / 31.0    20.5 / 20.6
-AHB outputs        setup  720.7 / 715.6  892.1 / 889.0  982.0 / 980.0
-AHB outputs        hold   138.9 / 143.3  95.1 / 97.8    69.8 / 71.6
+``re_*``           setup  158.8 / 158.8  270.5 / 270.3  330.0 / 329.6
+``re_*``           hold   132.5 / 134.0  87.9 / 86.2    62.9 / 60.5
+``ch_*`` inputs    setup  171.4 / 171.3  278.5 / 278.3  335.2 / 334.8
+``ch_*`` inputs    hold   184.4 / 183.2  118.9 / 118.6  75.0 / 75.1
+``ch_ready``       setup  241.5 / 236.5  309.2 / 306.2  345.8 / 344.0
+``ch_ready``       hold   206.2 / 210.6  143.1 / 145.8  106.8 / 108.5
+``rpt_ready``      setup  139.4 / 138.2  232.3 / 231.2  284.0 / 283.1
+``rpt_ready``      hold   153.3 / 153.6  98.6 / 99.2    65.6 / 66.3
+``rpt_*`` outputs  setup  63.9 / 56.3    171.0 / 165.8  229.5 / 226.7
+``rpt_*`` outputs  hold   133.6 / 139.3  86.4 / 90.2    59.7 / 62.5
+AHB inputs         setup  725.9 / 726.1  858.7 / 858.4  931.9 / 931.4
+AHB inputs         hold   49.0 / 48.2    31.4 / 31.1    20.4 / 20.5
+AHB outputs        setup  707.3 / 702.3  885.0 / 882.0  974.8 / 972.9
+AHB outputs        hold   139.3 / 143.7  95.1 / 97.8    69.6 / 71.4
 =================  =====  =============  =============  =============
 
-Before the early models, the same views failed 5 of the 42 checks. The
-late model gave 59.0 to 95.6 ps more ``rpt_*`` output hold than the flat
+On r17's views, before the early models, the check failed 5 of the 42
+checks. The late model gave 59.0 to 95.6 ps more ``rpt_*`` output hold than the flat
 timing at every corner, and 22.7 ps more ``ch_ready`` hold at SS. With
-the late model loaded as the early one as well, the check fails again at
+r17's late model loaded as the early one as well, the check fails again at
 FF (``scripts/check_engine_model.sh --models DIR --corners ff``):
 
 .. code-block:: text
@@ -596,13 +597,13 @@ before any timing is run.
 Open items of sign-off
 ======================
 
-The views above have been built and checked on the routed engine of r12.
-r17 is the first routed engine of the current RTL to reach sign-off: it
-passes setup (+2.0 ps at SS) and hold (+1.8 ps at FF) in both modes at
-every corner, clock slew (43.6 ps at TT), DRC, LVS, IR drop (1.72%),
-equivalence, the rtl check and size, and fails only the data slew limit.
-The items below stay open, each with the figure of the latest run that
-measured it.
+The views above were built and checked on the routed engine of r19, which
+came from one ``make signoff`` in a fresh clone with an empty build
+folder. Its sign-off run passes 29 checks, among them setup (+3.1 ps at
+SS) and hold (+3.4 ps at FF) in both modes at every corner, clock slew
+(30.6 ps at TT), DRC, LVS, IR drop (1.72%), equivalence, the rtl check and
+size, and fails only the electrical check on one net. The items below stay
+open, each with the figure of the latest run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -612,34 +613,36 @@ measured it.
      - Latest figure
      - What it means for the chip
    * - Data slew
-     - 16 pins over 320 ps at SS, 3 at TT, 1 at FF; the worst is the
-       enable of the regenerator's clock gate ``regen/_4307_`` at 346.3 ps
-       (r17).
-     - Inside the macro. The global route stage now repairs slew with 15%
-       to spare, which no run has used yet.
+     - 2 pins over 320 ps at every corner, both loads of ``net8629``,
+       123 um of wire from the placement buffer ``place8629``:
+       ``report/_5021_/A2`` 378.8 ps and ``place8628/A`` 378.0 ps at SS
+       (r19).
+     - Inside the macro, on a report-path net with setup to spare. The eco
+       stage now buffers such a net and reroutes it, which no complete
+       run has used yet.
    * - Clock spread
-     - ``clk`` registers over 146.4 ps at SS on r17's extraction, against
-       a goal of 50 ps (sign-off's clock checks pass).
-     - Inside the macro. The tree balance on global routes did nothing in
-       r17; the mended balance ended within 34.9 ps in a scratch session.
+     - ``clk`` registers over 67.5 ps at SS on r19's extraction (74.3 ps
+       at TT, 76.9 ps at FF), against a goal of 50 ps; sign-off's clock
+       checks pass, with 72.7 ps of skew.
+     - Inside the macro. The tree stage's balance ended within 35.0 ps on
+       global routes; the rest comes with the routed clock wires.
    * - Repair of the routed engine
-     - r17's eco stage met hold with 54 Vt swaps and no wire changed. A
-       repair that needs buffers still reroutes the whole die, which
-       stopped with DRT-1231 on r16's database in three attempts.
+     - r19's eco stage met hold with 57 Vt swaps and no wire changed. A
+       repair that needs a buffer still reroutes the whole die: r18's
+       reroute for four hold buffers was stopped after its first
+       iteration with 2,717 violations.
      - None at the pins while swaps suffice.
    * - Flat timing with both lanes
-     - Passes in all four sessions on r17's layouts: setup +2.0 ps at SS,
-       hold +1.8 ps at FF, across the lane pins +101.0 ps setup at SS and
-       +17.2 ps hold at FF in function (``scripts/flat_sta.sh``).
-     - None at the pins. Inside the macro, hold has 1.8 ps to spare at
-       FF.
-   * - Hand-off views of r17
-     - Built from r17's final database with ``make views``. The model
-       check fails on ``rpt_*`` output hold at every corner (the models
-       59.0 to 95.6 ps too optimistic) and on ``ch_ready`` hold at SS.
-     - The Liberty models overstate hold at the ``rpt_*`` outputs; chip
-       hold checks at those pins must use the flat figures until the
-       models are mended.
+     - Passes in all four sessions on r19's layouts: setup +3.1 ps at SS,
+       hold +1.9 ps at FF, across the lane pins +67.4 ps setup at SS and
+       +13.8 ps hold at FF in function (``scripts/flat_sta.sh``).
+     - None at the pins. Inside the macro, hold has 1.9 ps to spare at
+       FF in flat timing.
+   * - Idle power
+     - Not measured on r19. On r17's layouts 8.64% of full load for the
+       engine and 1.23% for a lane, against 12%.
+     - The r17 figures stand for the power budget until a run measures
+       the current layout.
 
-Outside sign-off, no ATPG or capture simulation has been run. The Runs page records what each run
-measured.
+Outside sign-off, no ATPG or capture simulation has been run. The Runs
+page records what each run measured.

@@ -179,6 +179,13 @@ and 77.94 mW at SS, of which 29.0 mW are the nine SRAMs at the
 specification's estimates, 13.45 and 13.47 mW the two lanes, 12.75 mW the
 engine's clock tree and 12.48 mW its other cells at TT.
 
+The routed engine of r19 (``runs/r19_clean_run.rst``) was not measured
+either: the script was stopped in its two Verilator builds, about 25
+minutes in, to free memory for r19b's eco reroute, since the out-of-memory
+killer had already stopped one sign-off run of r19 beside its other jobs.
+The r17 rows are the latest figures, on a layout that differs from r19's
+in its clock tree, its global-route repair and its eco swaps.
+
 The routed engine of r12 was not measured: its two Verilator builds were
 stopped after about ten minutes, because with the sign-off run beside them
 the machine would have run short of memory (each build has reached 13 GB

@@ -135,3 +135,4 @@ wall time and peak memory to `build/LEVEL/STAGE.time`.
 - `doc/power.rst`: idle power
 - `doc/design_review.rst`: review findings and what covers them
 - `doc/integration.rst`: notes for chip integration
+- `doc/release.rst`: release notes 1.0
