@@ -40,7 +40,7 @@ The flow of the released commit differs from r19's in the eco stage only:
 it also repairs Liberty slew and capacitance misses of the extraction, one
 buffer a net, and reroutes their nets (2d3fca0, f0fbcb3). r19b, r19's
 build folder rerun from the eco stage with that change, is recorded in
-``runs/r19_clean_run.rst``.
+``runs/r19_clean_run.rst``; it has no sign-off figure.
 
 Views and how to build them
 ===========================
@@ -64,7 +64,11 @@ Known open items
 
 * Engine data slew: 2 pins over 320 ps at every corner, both loads of one
   123 um net (378.8 ps at SS). The eco stage of the released commit buffers
-  such nets; see r19b in the run record for what that gave.
+  such nets and reroutes them. r19b ran it on r19's routed engine: the
+  buffer went in and the resizer's estimate showed no miss left, but the
+  whole-die reroute had not finished (2,651 violations in its second
+  iteration) when this release was written, so no sign-off run has
+  judged it.
 * ``clk`` register spread 67.5 ps at SS against the 50 ps goal; sign-off's
   clock checks pass.
 * A repair on the routed engine that needs new wires reroutes the whole

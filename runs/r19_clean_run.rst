@@ -163,3 +163,30 @@ Own checks on r19's layouts
 * Hand-off views: ``make views`` 811 s; ``scripts/check_engine_model.sh``
   337 s, all 42 checks PASS (largest difference +7.6 ps, ``rpt_*`` output
   setup at SS).
+
+r19b: the eco stage with the limit repair
+=========================================
+
+A copy of r19's build folder, in a clone of 2d3fca0 and then f0fbcb3, ran
+``make -j2 -o build/csi_lane/eco.digest signoff`` from the engine's eco
+stage. The lane's eco stage reran as well (its ``eco.tcl`` had changed
+since it ran), met timing on its extraction and passed the same routed
+database on; the lane's final stage did not rerun.
+
+* 2d3fca0 repaired the limits with ``repair_design`` without margin. It
+  stopped at once with RSZ-0074 on a net that no repair had touched
+  (``canc/base_product[2].dot/csa/net4651``: no tree from global routes),
+  as ``repair_timing`` with buffering had on r12.
+* f0fbcb3 puts one ``BUFx4`` on each net with a pin over its limit,
+  halfway between the driver and the loads over the limit. On r19's
+  routed engine: the same 57 Vt swaps for hold (hold +1.7 ps at FF, setup
+  +3.1 ps at SS), then ``eco_limit_0`` on ``net8629`` at (211.2, 111.1)
+  driving both loads, 0 slew and capacitance misses left on the
+  resizer's estimate, 5 cells beside the changed cell, 13 nets unwired.
+* The reroute in its own session started at 16:24 UTC. The router's first
+  iteration over the whole die took 22 minutes and left 2,849
+  violations; its second was at 2,651 violations 17 minutes in, at
+  34.8 GB. The run had not finished when this record was written, so r19b
+  has no sign-off figure. The reroute is the weakness of the eco stage
+  named in ``signoff/pending`` (``eco_repair``): one new buffer costs a
+  detailed route of the whole die, about as long as the first.

@@ -25,8 +25,10 @@ at TT), DRC, LVS, routing, IR drop (1.72%), equivalence, the rtl check,
 size and the outline goal. The eco stage met hold by 57 Vt swaps, with no
 wire changed. The slew miss is one 123 um net from a placement buffer,
 whose wire alone gives about 350 ps at SS; no swap mends it. The eco stage
-now buffers such nets and reroutes them (f0fbcb3), which no complete run
-has used yet. The own checks on r19's layouts pass (scan shift through
+now buffers such nets and reroutes them (f0fbcb3). r19b ran that on r19's
+routed engine: the buffer went in, but the reroute, which covers the whole
+die, was in its second iteration with 2,651 violations when these notes
+were written, so no sign-off run has judged it. The own checks on r19's layouts pass (scan shift through
 every chain, reset, layout figures, flat timing in both modes at SS and
 FF), except the clock figures: the `clk` registers spread over 67.5 ps at
 SS against a 50 ps goal (146.4 ps in r17). Idle power was not measured on
