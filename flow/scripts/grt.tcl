@@ -33,7 +33,8 @@ global_route -congestion_iterations 50 -allow_congestion \
 # 16 pins up to 8% over the 320 ps slew limit at SS on extracted
 # parasitics, which the repair on global routes without a margin had left.
 estimate_parasitics -global_routing
-repair_design -slew_margin 15 -cap_margin 15
+# Wires are kept within 80 um, as at placement (see place.tcl).
+repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 80
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
