@@ -33,8 +33,15 @@ global_route -congestion_iterations 50 -allow_congestion \
 # 16 pins up to 8% over the 320 ps slew limit at SS on extracted
 # parasitics, which the repair on global routes without a margin had left.
 estimate_parasitics -global_routing
-# Wires are kept within 80 um, as at placement (see place.tcl).
-repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 80
+# Wires longer than 100 um get a buffer. In r19 a placement buffer drove
+# two loads 123 um away across the channel between the lanes; the estimate
+# here passed it with the margin, but the extraction read 378.8 ps at SS
+# against 320. A wire's own slew grows with the square of its length,
+# about 350 ps at 123 um there and 230 ps at 100 um. The same bound at
+# placement (80 um, r20) put 722 buffers in, and the tree built on that
+# placement spread so far on global routes that this stage stopped at
+# -32.4 ps.
+repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

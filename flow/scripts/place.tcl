@@ -47,15 +47,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Long wires get a buffer at most 80 um apart. In r19 a placement buffer
-# drove two loads 123 um away over the channel between the lanes; the
-# global route's estimate kept it under the slew limit with 15% to spare,
-# but the extraction read 378.8 ps at SS against 320. A wire's own slew
-# grows with the square of its length: about 350 ps at 123 um there, so
-# about 150 ps at 80 um, which leaves room for the driver's slew.
-set max_wire_length 80
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design
 detailed_placement
 check_placement -verbose
 
