@@ -249,10 +249,7 @@ proc limit_violators {} {
     return [lsort -unique $pins]
 }
 
-proc pin_location {pin} {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-}
+source flow/scripts/buffer_loads.tcl
 
 if {$limits > 0} {
     set far {}
@@ -272,19 +269,8 @@ if {$limits > 0} {
     set added 0
     dict for {name loads} $far {
         set driver [lindex [get_pins -of_objects [get_nets $name] -filter "direction == output"] 0]
-        lassign [pin_location $driver] dx dy
-        set sx 0.0
-        set sy 0.0
-        foreach load $loads {
-            lassign [pin_location $load] x y
-            set sx [expr {$sx + $x}]
-            set sy [expr {$sy + $y}]
-        }
-        set x [expr {($dx + $sx / [llength $loads]) / 2.0}]
-        set y [expr {($dy + $sy / [llength $loads]) / 2.0}]
         set buffer eco_limit_$added
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
-            -buffer_name $buffer -net_name ${buffer}_net
+        lassign [buffer_loads $driver $loads $buffer] x y
         puts [format "eco: %s on %s at (%.1f, %.1f) drives %d loads" $buffer $name $x $y [llength $loads]]
         incr added
     }

@@ -33,15 +33,75 @@ global_route -congestion_iterations 50 -allow_congestion \
 # 16 pins up to 8% over the 320 ps slew limit at SS on extracted
 # parasitics, which the repair on global routes without a margin had left.
 estimate_parasitics -global_routing
-# Wires longer than 100 um get a buffer. In r19 a placement buffer drove
-# two loads 123 um away across the channel between the lanes; the estimate
-# here passed it with the margin, but the extraction read 378.8 ps at SS
-# against 320. A wire's own slew grows with the square of its length,
-# about 350 ps at 123 um there and 230 ps at 100 um. The same bound at
-# placement (80 um, r20) put 722 buffers in, and the tree built on that
-# placement spread so far on global routes that this stage stopped at
-# -32.4 ps.
-repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 100
+
+# Long nets near the slew limit
+# In r19 a placement buffer drove two loads 123 um away across the channel
+# between the lanes. The estimate here passed it with the margin, but the
+# extraction read 378.8 ps at SS against 320, since a wire's own slew grows
+# with the square of its length and the estimate's error with it. A
+# length bound in repair_design (r20: 80 um at placement and here, then
+# 100 um here alone) made the setup repair that follows blow up at a clock
+# gate enable (-514.6 ps) and stopped this stage both times. Instead, each
+# net longer than 100 um (half perimeter) whose loads see more than 150 ps
+# on this estimate gets one buffer, halfway between the driver and those
+# loads, which it then drives.
+source flow/scripts/buffer_loads.tcl
+set long_net_length 100.0
+set long_net_slew 150.0
+set long_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+    }
+    set driver ""
+    set clocked 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set clocked 1
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || $clocked || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set box [$net getTermBBox]
+    set length [expr {([$box dx] + [$box dy]) / 1000.0}]
+    if {$length <= $long_net_length} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [$iterm getName]]
+            if {[get_property $pin slew_max] > $long_net_slew} {
+                lappend loads $pin
+            }
+        }
+    }
+    if {[llength $loads] > 0} {
+        lappend long_nets [list [$net getName] [get_pins [$driver getName]] $loads $length]
+    }
+}
+
+# insert_buffer legalizes each new buffer, and without a detailed
+# placement earlier in the session it stopped with a floating point
+# exception in the legalizer's macro check.
+set count 0
+global_route -start_incremental
+detailed_placement
+foreach entry $long_nets {
+    lassign $entry name driver loads length
+    lassign [buffer_loads $driver $loads long_net_$count] x y
+    puts [format "long net: %s, %.1f um, %d loads behind long_net_%d at (%.1f, %.1f)" \
+        $name $length [llength $loads] $count $x $y]
+    incr count
+}
+puts "long nets: $count buffered"
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
