@@ -87,10 +87,14 @@ foreach net [$block getNets] {
 
 # insert_buffer legalizes each new buffer, and without a detailed
 # placement earlier in the session it stopped with a floating point
-# exception in the legalizer's macro check.
+# exception in the legalizer's macro check. Under global-route parasitics
+# each insert_buffer also reroutes its nets at once, which took minutes a
+# buffer on the engine, so the buffers go in on placement parasitics and
+# the incremental route takes them all at its end.
 set count 0
 global_route -start_incremental
 detailed_placement
+estimate_parasitics -placement
 foreach entry $long_nets {
     lassign $entry name driver loads length
     lassign [buffer_loads $driver $loads long_net_$count] x y
