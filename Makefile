@@ -82,7 +82,7 @@ place_INPUTS = build/$*/gpl.digest flow/scripts/place.tcl flow/scripts/stitch.tc
 	$(if $(filter csi_engine,$*),build/csi_lane/place.digest)
 cts_INPUTS = build/$*/place.digest flow/scripts/cts.tcl flow/scripts/clock_report.tcl flow/scripts/scan_order.tcl \
 	$(if $(filter csi_engine,$*),flow/scripts/macro_clocks.tcl $(LANE_LIBS) build/csi_lane/clock.txt)
-grt_INPUTS = build/$*/cts.digest flow/scripts/grt.tcl flow/scripts/buffer_loads.tcl $(if $(filter csi_engine,$*),flow/scripts/hold_trim.tcl)
+grt_INPUTS = build/$*/cts.digest flow/scripts/grt.tcl $(if $(filter csi_engine,$*),flow/scripts/hold_trim.tcl)
 route_INPUTS = build/$*/grt.digest flow/scripts/drt.tcl
 eco_INPUTS = build/$*/route.digest flow/scripts/eco.tcl flow/scripts/buffer_loads.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl
 final_INPUTS = build/$*/eco.digest flow/scripts/final.tcl flow/scripts/clock_report.tcl
