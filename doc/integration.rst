@@ -618,8 +618,8 @@ open, each with the figure of the latest run that measured it.
        ``report/_5021_/A2`` 378.8 ps and ``place8628/A`` 378.0 ps at SS
        (r19).
      - Inside the macro, on a report-path net with setup to spare. The eco
-       stage now buffers such a net and reroutes it, which no complete
-       run has used yet.
+       stage now buffers such a net and reroutes only the unwired nets,
+       which no engine run has used yet.
    * - Clock spread
      - ``clk`` registers over 67.5 ps at SS on r19's extraction (74.3 ps
        at TT, 76.9 ps at FF), against a goal of 50 ps; sign-off's clock
@@ -628,9 +628,9 @@ open, each with the figure of the latest run that measured it.
        global routes; the rest comes with the routed clock wires.
    * - Repair of the routed engine
      - r19's eco stage met hold with 57 Vt swaps and no wire changed. A
-       repair that needs a buffer still reroutes the whole die: r18's
-       reroute for four hold buffers was stopped after its first
-       iteration with 2,717 violations.
+       repair that needs a buffer now reroutes only the unwired nets and
+       holds every other wire: 1,010 s with 0 violations on a lane test
+       eco of three buffers (r20), not yet run on the engine.
      - None at the pins while swaps suffice.
    * - Flat timing with both lanes
      - Passes in all four sessions on r19's layouts: setup +3.1 ps at SS,

@@ -38,9 +38,11 @@ Runs behind the figures
 
 The flow of the released commit differs from r19's in the eco stage only:
 it also repairs Liberty slew and capacitance misses of the extraction, one
-buffer a net, and reroutes their nets (2d3fca0, f0fbcb3). r19b, r19's
-build folder rerun from the eco stage with that change, is recorded in
-``runs/r19_clean_run.rst``; it has no sign-off figure.
+buffer a net (2d3fca0, f0fbcb3), and its detailed route routes only the
+nets that the repair unwired, holding every other wire (0bf812f). r19b,
+r19's build folder rerun from the eco stage with the first change, is
+recorded in ``runs/r19_clean_run.rst``, and the lane test of the second in
+``runs/r20_clean_run.rst``; neither has an engine sign-off figure.
 
 Views and how to build them
 ===========================
@@ -64,15 +66,14 @@ Known open items
 
 * Engine data slew: 2 pins over 320 ps at every corner, both loads of one
   123 um net (378.8 ps at SS). The eco stage of the released commit buffers
-  such nets and reroutes them. r19b ran it on r19's routed engine: the
-  buffer went in and the resizer's estimate showed no miss left, but the
-  whole-die reroute had not finished (2,651 violations in its second
-  iteration) when this release was written, so no sign-off run has
-  judged it.
+  such nets and reroutes only the unwired nets. r19b ran the buffering on
+  r19's routed engine with the earlier whole-die reroute, which had not
+  finished (2,651 violations in its second iteration), and the new
+  reroute has run on a lane test only, so no sign-off run has judged
+  the repair.
 * ``clk`` register spread 67.5 ps at SS against the 50 ps goal; sign-off's
   clock checks pass.
-* A repair on the routed engine that needs new wires reroutes the whole
-  die.
+* The reroute of the unwired nets alone has not run on the engine.
 * Idle power not measured on r19's layouts; r17's figures (8.64% and
   1.23%) stand.
 * The fakeram SRAM views are typical only, so SRAM timing, power and drop

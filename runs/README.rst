@@ -5,7 +5,7 @@ Runs
 Every flow run that decided something, in order. r05 ran the RTL of commit
 42ace73, r06 that of f5e3ecd, r07 a fresh clone of aaf10db, and r08 to r11
 the RTL of 5f53337 (unchanged since 5f6ba9e), as did r12 and r13. r14 to r17
-ran the RTL of 0adba9c, the new freeze, and so did r18 and r19. Slack is at the slow
+ran the RTL of 0adba9c, the new freeze, and so did r18 to r20. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold
 at the fast corner, both with ideal clocks until a clock tree exists and on extracted
 parasitics after routing. Overflow and DRC count stay empty until global
@@ -52,6 +52,13 @@ r19    csi_lane    sign-off          +48.8    0          +11.8      0         0 
 r19    csi_engine  clock tree        -31.5               +7.6                        33,711 (56%)     ``r19_clean_run.rst``, 3,638 hold buffers
 r19    csi_engine  global route      +2.7     0          +13.3      0                33,843 (56%)     ``r19_clean_run.rst``, 137 slew buffers, 3,227 hold buffers in all
 r19    csi_engine  sign-off          +3.1     0          +3.4       0         0      33,615 (56.4%)   ``r19_clean_run.rst``, SIGNOFF FAIL (electrical slew, 2 pins of one net); eco by 57 Vt swaps
+r20    csi_lane    sign-off          +51.4    0          +12.4      0         0      not read         ``r20_clean_run.rst``, 80 um length bound, SIGNOFF PASS (release)
+r20    csi_engine  global route      -32.4    -2,009.7   +14.3      0                34,074 (57%)     ``r20_clean_run.rst``, 80 um length bound; stage stopped
+r20b   csi_lane    sign-off          +47.1    0          +12.4      0         0      not read         ``r20_clean_run.rst``, 100 um bound at global route, SIGNOFF PASS (release)
+r20b   csi_engine  global route      stopped                                                          ``r20_clean_run.rst``, setup repair at -334.9 ps with its margin; stopped by hand
+r20c   csi_lane    sign-off          +54.1    0          +11.7      0         0      3,981 (64%)      ``r20_clean_run.rst``, 2 long-net buffers, SIGNOFF PASS (release)
+r20c   csi_engine  clock tree        -31.5               +7.6                        33,711 (56%)     ``r20_clean_run.rst``, as r19; global route stopped by hand
+r20d   csi_engine  global route      -2416.3  -3,593.9                                                ``r20_clean_run.rst``, scratch session, before setup repair, 205 long-net buffers
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening

@@ -485,7 +485,11 @@ extraction runs in an openroad session of its own
 reads its SPEF at both corners. A database that meets setup and hold at
 both corners is passed on unchanged, byte for byte; the lane's is. One
 that misses gets setup repair and then hold repair to a 5 ps margin, with
-the global router in incremental mode.
+the global router in incremental mode. A pin over its Liberty slew or
+capacitance limit on the extraction counts as a miss too. Each net with
+such a pin gets one ``BUFx4`` halfway between its driver and the loads
+over the limit, which it then drives (``flow/scripts/buffer_loads.tcl``),
+since ``repair_design`` stopped on the routed engine with RSZ-0074.
 
 The setup repair is limited to Vt swaps and upsizing. On a routed
 database ``repair_timing`` takes its parasitics source as detailed
@@ -522,14 +526,33 @@ and detailed routers route those nets again. The signal nets of every cell
 within 1 um of such a cell, in its row and the rows beside it, are
 rerouted too, because in r16 the router stopped with DRT-1231 on the scan
 input of an untouched flop beside the new cells. That did not cure r16's
-stop, which came back on the same pin. The detailed route therefore runs
-in openroad sessions of its own (``flow/scripts/eco_route.tcl``) from the
-repaired database with its global routes, written as ``eco_unrouted.odb``.
-When one stops with DRT-1231, the eco stage reads the pins that the router
-named from that session's log, destroys the wires of every signal net on
-those pins' instances (clock nets keep theirs), and routes again, at most
-four times; the nets so added are listed in ``eco_unwire.txt``. A stop
-with any other message, or a DRT-1231 on an instance whose nets were
+stop, which came back on the same pin.
+
+The detailed route runs in an openroad session of its own
+(``flow/scripts/eco_route.tcl``) from the repaired database with its
+global routes, written as ``eco_unrouted.odb``. A plain
+``detailed_route`` reworks every wire on the die: on r19's engine one
+inserted buffer cost 22 minutes an iteration with 2,849 violations after
+the first. So the session routes only the nets without a complete wire,
+and holds every other signal net as a special net whose wire the router
+treats as fixed shapes. For the time of the route each held net's wire is
+copied into special wires, its guides and its pins' preferred access
+points are taken off (with a special net's guides in place the router
+stopped with DRT-0218, and with the access points in place it crashed
+while writing them back), and all of it is put back afterwards. If the
+router leaves violations against a held wire, those held nets are
+released and routed with the rest in a second round. At the end every
+held wire must be exactly as it was read and every routed net must reach
+all its pins, or the session stops without writing a database. On a test
+eco of the lane (three buffers and a Vt swap, 78 nets unwired, 3
+threads) it routed 82 nets in 1,010 s with 0 violations, where the plain
+reroute stopped with DRT-1231 after 1,586 s.
+
+When the router stops with DRT-1231, the eco stage reads the pins that
+it named from that session's log, destroys the wires of every signal net
+on those pins' instances (clock nets keep theirs), and routes again, at
+most four times; the nets so added are listed in ``eco_unwire.txt``. A
+stop with any other message, or a DRT-1231 on an instance whose nets were
 unwired already, ends the stage with an error. If the repair stops anyway,
 the routed database is passed on unrepaired with an ``eco:`` line that
 says so. The final stage extracts the result and reports its timing.
@@ -568,10 +591,22 @@ Open points
   repair gave up at -27.9 ps (``runs/r13_engine_repairs.rst``). The move
   should give way to splitting a far leaf net, or clock nets should be
   routed on the layers that the tree's wire estimate assumes.
-* The eco stage's detailed route works over the whole die in every
-  iteration. On the engine of r13, 274 rerouted nets took about 23
-  minutes an iteration, with 1,526 and then 1,176 violations, and it had
-  was stopped before it finished.
+* Long nets are not buffered ahead of detailed routing beyond what
+  ``repair_design`` does with its 15% margin, although its estimate read
+  a 123 um net of r19 more than 20% short of the extraction. Two fixes
+  at global route were tried in r20 and withdrawn. A length bound in
+  ``repair_design`` (80 um, then 100 um) made the setup repair after it
+  go down to about -500 ps at a clock gate enable, and one ``BUFx4`` on
+  each net over 100 um whose loads saw more than 150 ps (205 nets in the
+  engine) left the setup repair a start at -2,416 ps at a scan input,
+  whose cause was not found. Such a net is left to the eco stage, which
+  buffers each net with a pin over its limit on the extraction
+  (``runs/r20_clean_run.rst``).
+* The eco stage's reroute of the unwired nets alone has run on a lane
+  test eco only, not yet on the engine. Its router still visits the
+  whole die in each iteration, so on the engine it will take several
+  times the lane's 1,010 s. Held wires keep only the default spacing
+  against clock nets with a non-default rule (54 such nets in the lane).
 
 * The lane is 25,449 cells against the 9,000 of the plan (and the ceiling
   of 18,000), and the rest of the engine 82,436 against 23,000 (ceiling

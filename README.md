@@ -25,10 +25,13 @@ at TT), DRC, LVS, routing, IR drop (1.72%), equivalence, the rtl check,
 size and the outline goal. The eco stage met hold by 57 Vt swaps, with no
 wire changed. The slew miss is one 123 um net from a placement buffer,
 whose wire alone gives about 350 ps at SS; no swap mends it. The eco stage
-now buffers such nets and reroutes them (f0fbcb3). r19b ran that on r19's
-routed engine: the buffer went in, but the reroute, which covers the whole
-die, was in its second iteration with 2,651 violations when these notes
-were written, so no sign-off run has judged it. The own checks on r19's layouts pass (scan shift through
+buffers each net with a pin over its limit (f0fbcb3), and its reroute now
+routes only the nets that a repair unwired and holds every other wire, which on a lane test eco took 1,010 s where the
+whole-die reroute stopped with DRT-1231 (`runs/r20_clean_run.rst`). r20,
+the next full run, on a new machine, stopped at the engine's global route
+three times while fixes for long nets were tried there and withdrawn,
+and has no engine sign-off figure; its lane passed `signoff run
+--release` in each attempt. The own checks on r19's layouts pass (scan shift through
 every chain, reset, layout figures, flat timing in both modes at SS and
 FF), except the clock figures: the `clk` registers spread over 67.5 ps at
 SS against a 50 ps goal (146.4 ps in r17). Idle power was not measured on
@@ -118,7 +121,7 @@ the project's sign-off and judges every level.
 Builds go to `build/`, which may be a link to a cache folder. Every stage
 saves its database and reruns only when the content of its inputs changes.
 `make ci` builds from an empty `build/`. CI's run of the previous landing
-took 668 s. r19 ran `make -j2 signoff` in a fresh clone from an empty
+took 874 s. r19 ran `make -j2 signoff` in a fresh clone from an empty
 `build/`: the lane's stages took 1,160 s, the engine's 8,278 s (global placement
 624 s, tree 674 s, global route 957 s, detailed route 5,476 s at 35.6 GB,
 eco 147 s), and both GDS were written 2 h 25 min after the start. The
