@@ -58,7 +58,7 @@ r20b   csi_lane    sign-off          +47.1    0          +12.4      0         0 
 r20b   csi_engine  global route      stopped                                                          ``r20_clean_run.rst``, setup repair at -334.9 ps with its margin; stopped by hand
 r20c   csi_lane    sign-off          +54.1    0          +11.7      0         0      3,981 (64%)      ``r20_clean_run.rst``, 2 long-net buffers, SIGNOFF PASS (release)
 r20c   csi_engine  clock tree        -31.5               +7.6                        33,711 (56%)     ``r20_clean_run.rst``, as r19; global route stopped by hand
-r20d   csi_engine  global route      -2416.3  -3,593.9                                                ``r20_clean_run.rst``, scratch session, before setup repair, 205 long-net buffers
+r20d   csi_engine  global route      -2416.3  -3,593.9                                                ``r20_clean_run.rst``, scratch session, before setup repair; lane_0 clock net at 1,184.1 fF
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening

@@ -46,9 +46,10 @@ r20c   0bf812f    no bound; nets over 100 um whose       tree stage as r19 (setu
                   unwired nets only                      hand
 r20d   1f4c7ab    the long-net buffers go in on          205 nets buffered in seconds; setup repair started
                   placement parasitics, and one          from -2,416.3 ps (1,440 endpoints, worst
-                  incremental route takes them all       ``canc/low_second[19]`` scan input) in a scratch
-                                                         session on r20c's tree database; make's run was
-                                                         stopped in its tree stage
+                  incremental route takes them all       ``canc/low_second[19]`` scan input, behind the
+                                                         ``lane_0`` clock net) in a scratch session on
+                                                         r20c's tree database; make's run was stopped in
+                                                         its tree stage
 r20e   09259ed    global route as in r19; the eco        running when this record was written
                   stage keeps the limit repair and the
                   reroute of unwired nets
@@ -63,8 +64,9 @@ spread further on global routes: ``seq/start`` at 761.5 ps and
 tree stage's balance on global routes had left every ``clk`` register
 between 747.4 and 799.2 ps. The cause of that shift was not found. r20b
 kept r19's placement and tree (the tree stage read -31.5 ps of setup and
-+7.6 ps of hold, with 3,644 hold buffers, as r19 did), which points to the
-length bound itself as the cause of the setup repair's blow-up.
++7.6 ps of hold, with 3,644 hold buffers, as r19 did), but whether the bound
+itself or the tree's clock nets on global routes caused the setup
+repair's blow-up was not established (see r20d below).
 
 r20c and r20d buffered only the long nets that are near the limit. Each signal net
 over 100 um of half perimeter whose loads see more than 150 ps on the
@@ -77,10 +79,18 @@ global-route parasitics, and each ``insert_buffer`` then rerouted its nets
 at once (a stack sample showed the global router's congestion update
 inside ``insert_buffer``); the fourth buffer had taken over ten minutes
 when the run was stopped. r20d inserted all 205 on placement parasitics
-and routed them in one incremental route, but the setup repair then
-started from -2,416.3 ps, far below anything the buffers themselves can
-explain. The cause was not found in the time left, so the step was
-withdrawn, and the one net of r19 is again left to the eco stage.
+and routed them in one incremental route, and the setup repair then
+started from -2,416.3 ps, so the step was withdrawn (09259ed) and the one
+net of r19 is again left to the eco stage. A later scratch session on
+r20c's tree database read -2,428.2 ps right after the global route,
+before any long-net buffer went in. Its worst path starts at ``lane_0``:
+the net from the lane's clock gate ``g_lane_edge[0].cg_lane/icg`` to
+``lane_0/clk`` carries 1,184.1 fF on global-route parasitics, the gate's
+output slew is 4,767 ps at SS, and the lane's clock pin sees its edge at
+3,318.7 ps. So the long-net buffers did not cause the miss, and the step
+was withdrawn for a wrong reason; it has still not been judged on the
+engine past global route. Why the lane's clock net of r20c's tree routes
+so long on global routes was not found.
 
 The eco stage's reroute now routes only the nets without a complete wire
 and holds every other wire as special shapes (``doc/units/flow.rst``).

@@ -598,10 +598,12 @@ Open points
   ``repair_design`` (80 um, then 100 um) made the setup repair after it
   go down to about -500 ps at a clock gate enable, and one ``BUFx4`` on
   each net over 100 um whose loads saw more than 150 ps (205 nets in the
-  engine) left the setup repair a start at -2,416 ps at a scan input,
-  whose cause was not found. Such a net is left to the eco stage, which
-  buffers each net with a pin over its limit on the extraction
-  (``runs/r20_clean_run.rst``).
+  engine) was followed by a setup repair that started at -2,416 ps. That
+  miss was later found on the same tree database before any long-net
+  buffer went in, behind the ``lane_0`` clock net (1,184.1 fF on global
+  routes), so the second fix was withdrawn without a fair trial. Such a
+  net is left to the eco stage for now, which buffers each net with a pin
+  over its limit on the extraction (``runs/r20_clean_run.rst``).
 * The eco stage's reroute of the unwired nets alone has run on a lane
   test eco only, not yet on the engine. Its router still visits the
   whole die in each iteration, so on the engine it will take several
