@@ -83,14 +83,18 @@ and routed them in one incremental route, and the setup repair then
 started from -2,416.3 ps, so the step was withdrawn (09259ed) and the one
 net of r19 is again left to the eco stage. A later scratch session on
 r20c's tree database read -2,428.2 ps right after the global route,
-before any long-net buffer went in. Its worst path starts at ``lane_0``:
-the net from the lane's clock gate ``g_lane_edge[0].cg_lane/icg`` to
-``lane_0/clk`` carries 1,184.1 fF on global-route parasitics, the gate's
-output slew is 4,767 ps at SS, and the lane's clock pin sees its edge at
-3,318.7 ps. So the long-net buffers did not cause the miss, and the step
-was withdrawn for a wrong reason; it has still not been judged on the
-engine past global route. Why the lane's clock net of r20c's tree routes
-so long on global routes was not found.
+before any long-net buffer went in, with the net from the lane's clock
+gate ``g_lane_edge[0].cg_lane/icg`` to ``lane_0/clk`` at 1,184.1 fF and
+4,767 ps of slew at SS. Both scratch sessions, this one and r20d's, had
+loaded the lane's early Liberty views (written from the placed lane with
+no clock tree, for the engine's placement only), whose ``clk`` pin
+carries 1,176.1 fF, the clock pins of every lane flop. The flow's tree,
+global route and later stages read the routed lane's views, where that
+pin carries 3.7 fF: with them, a scratch session on r20f's tree database
+reads ``lane_0/clk`` at 503.5 ps with 60.1 ps of slew at SS on placement
+estimates. So neither figure was the flow's, the long-net step was
+withdrawn on a scratch session's error, and it has not been judged on the
+engine past global route.
 
 The eco stage's reroute now routes only the nets without a complete wire
 and holds every other wire as special shapes (``doc/units/flow.rst``).

@@ -84,6 +84,40 @@ proc vt_shares {} {
 
 remove_fillers
 global_route -start_incremental
+
+# Detailed wires stay off the nets while the repair works
+# Ending the incremental global route destroys the detailed wires of every
+# net that it takes as changed, a Vt swap's nets included, although a swap
+# keeps the footprint and the pins. In r20f's engine the 56 hold swaps cost
+# 182 nets their wires that way, besides the 13 nets of the one limit
+# buffer, and all 195 went to the eco reroute. Every wire is detached from
+# its net here and put back once the repair is done; only the nets that
+# the repair really changed lose theirs (attach_wires).
+set detached {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $wire detach
+        dict set detached [$net getName] [list $net $wire]
+    }
+}
+proc attach_wires {unwire} {
+    global block detached
+    set attached 0
+    set dropped 0
+    dict for {name entry} $detached {
+        lassign $entry net wire
+        if {[$block findNet $name] ne $net || [dict exists $unwire $name] || [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr dropped
+        } else {
+            $wire attach $net
+            incr attached
+        }
+    }
+    set detached {}
+    puts "eco: $attached wires put back, $dropped dropped"
+}
 repair_timing -setup -sequence "vt_swap" -skip_pin_swap -skip_gate_cloning -skip_size_down \
     -skip_buffering -skip_buffer_removal -skip_last_gasp -max_passes 4
 set swaps 0
@@ -217,6 +251,7 @@ if {$hold < $hold_margin} {
 }
 if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0} {
     puts "eco: met by Vt swaps, no wire changed"
+    attach_wires {}
     write_db $out/eco.odb
     exit
 }
@@ -293,6 +328,7 @@ if {[catch {
     }
 } message]} {
     puts "eco: repair stopped ($message), routed database passed on with its Vt swaps"
+    attach_wires {}
     write_db $out/eco.odb
     exit
 }
@@ -428,14 +464,9 @@ dict for {name spec} $before {
 # A removed buffer leaves its two nets merged into one, which keeps the
 # name of one of them: every net with no wire or an open wire is routed
 # again anyway.
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
 puts "eco: $swapped Vt swaps, [dict size $touched] nets rerouted, $removed cells removed, [vt_shares]"
 global_route -end_incremental
+attach_wires $touched
 
 # Detailed route in sessions of their own (eco_route.tcl)
 # r16's reroute stopped twice with DRT-1231 on the scan input of a flop

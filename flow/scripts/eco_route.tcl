@@ -253,39 +253,131 @@ set saved {}
 foreach net $held {
     hold $net
 }
-
-# Route, and again with the held nets of any violation
-# A violation against a held wire can stay through every iteration, since
-# the router cannot move that wire. If the first route leaves violations,
-# the held signal nets among their sources are released and unwired, and
-# the route runs again. Clock nets stay held, so that the tree's wiring
-# stays as timed.
-detailed_route -output_drc $out/eco_drc_first.rpt -droute_end_iter 10 -verbose 1
-lassign [violations $out/eco_drc_first.rpt] count sources
-set released {}
-foreach source $sources {
-    set name [string range $source 4 end]
-    if {[dict exists $saved $name] && [[lindex [dict get $saved $name] 0] getSigType] ne "CLOCK"} {
-        lappend released $name
-    }
+# Wire data as first read, for the check at the end
+set original {}
+dict for {name entry} $saved {
+    dict set original $name [lindex $entry 2]
 }
-puts "eco_route: first route left $count violations, [llength $released] held nets released: [join $released {, }]"
-if {$count > 0} {
-    foreach name $released {
-        set net [release $name]
-        odb::dbWire_destroy [$net getWire]
-        lappend routed $net
-        dict unset saved $name
+
+# Boxes around the wires of the routed nets, grown by a margin and merged
+# where they overlap. check_drc over the whole engine die took more than
+# 22 GB, so it runs on these boxes only.
+proc routed_boxes {nets margin} {
+    set boxes {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set box {}
+        foreach shape [wire_shapes $wire] {
+            if {[lindex $shape 0] eq "segment"} {
+                set rect [lrange $shape 2 5]
+            } else {
+                set rect [lrange $shape 4 7]
+            }
+            if {$box eq ""} {
+                set box $rect
+            } else {
+                set box [list [expr {min([lindex $box 0], [lindex $rect 0])}] [expr {min([lindex $box 1], [lindex $rect 1])}] \
+                    [expr {max([lindex $box 2], [lindex $rect 2])}] [expr {max([lindex $box 3], [lindex $rect 3])}]]
+            }
+        }
+        if {$box ne ""} {
+            lassign $box x1 y1 x2 y2
+            lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+        }
+    }
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set result {}
+        foreach box $boxes {
+            set placed 0
+            for {set i 0} {$i < [llength $result]} {incr i} {
+                set other [lindex $result $i]
+                if {[overlap $box $other]} {
+                    lset result $i [list [expr {min([lindex $box 0], [lindex $other 0])}] \
+                        [expr {min([lindex $box 1], [lindex $other 1])}] [expr {max([lindex $box 2], [lindex $other 2])}] \
+                        [expr {max([lindex $box 3], [lindex $other 3])}]]
+                    set placed 1
+                    set merged 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend result $box
+            }
+        }
+        set boxes $result
+    }
+    return $boxes
+}
+
+# Route rounds, each judged by the router's checker with every net regular
+# The router takes the held wires as fixed shapes, but does not apply the
+# corner-to-corner spacing rule of M2 and M3 against special shapes. In
+# r20f's engine the eco reroute of 195 nets ended with 0 violations in the
+# router's view, while sign-off's deck found 12 corner spacing markers
+# (M2.S.6, M3.S.6) in the windows that it sampled, each between a rerouted
+# net and a held wire. drt::check_drc on the routed database, with every
+# wire regular again, reported Corner Spacing in each of the three marker
+# areas that it was run on. So after each route the held wires are
+# restored and check_drc runs around the routed nets. Every net of a
+# violation, held or routed, clock nets included, loses its wire, and the
+# next round routes them with the rest held again. Clock nets are released
+# only here, where a violation names them.
+set rounds 4
+for {set round 1} {$round <= $rounds} {incr round} {
+    detailed_route -output_drc $out/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+    lassign [violations $out/eco_drc_$round.rpt] count
+    dict for {name entry} $saved {
+        release $name
+    }
+    set checked 0
+    set sources {}
+    set index 0
+    foreach box [routed_boxes $routed 500] {
+        drt::check_drc -box $box -output_file $out/eco_check_${round}_$index.rpt
+        lassign [violations $out/eco_check_${round}_$index.rpt] found names
+        incr checked $found
+        lappend sources {*}$names
+        incr index
+    }
+    set sources [lsort -unique $sources]
+    puts "eco_route: round $round, check_drc over $index boxes around the routed nets"
+    puts "eco_route: round $round, router $count violations, check_drc $checked violations"
+    if {$count == 0 && $checked == 0} {
+        break
+    }
+    if {$round == $rounds} {
+        error "eco_route: $count router and $checked check_drc violations after $rounds rounds"
+    }
+    set released {}
+    foreach source $sources {
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_route: check_drc names net $name, which is not in the database"
+        }
+        if {[dict exists $saved $name]} {
+            dict unset saved $name
+            lappend routed $net
+            lappend released $name
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco_route: round $round released [llength $released] held nets: [join $released {, }]"
+    dict for {name entry} $saved {
+        hold [lindex $entry 0]
     }
     pin_access
-    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
-} else {
-    file copy -force $out/eco_drc_first.rpt $out/eco_drc.rpt
 }
-
-# Held nets restored
-dict for {name entry} $saved {
-    release $name
+if {$round > $rounds} {
+    error "eco_route: no clean round"
 }
 
 # Held pins get their access points again.
@@ -296,8 +388,8 @@ pin_access
 # all of its pins.
 set changed 0
 dict for {name entry} $saved {
-    lassign $entry net wire data
-    if {[$net getWire] ne $wire || [wire_data $wire] ne $data} {
+    lassign $entry net wire
+    if {[$net getWire] ne $wire || [wire_data $wire] ne [dict get $original $name]} {
         puts "eco_route: held wire of [$net getName] changed"
         incr changed
     }
@@ -316,8 +408,7 @@ foreach net $routed {
         incr open
     }
 }
-lassign [violations $out/eco_drc.rpt] count
-puts "eco_route: [llength $routed] nets routed with $count violations, [dict size $saved] held wires, $changed changed, $open open"
+puts "eco_route: [llength $routed] nets routed in $round rounds, $checked check_drc violations, [dict size $saved] held wires, $changed changed, $open open"
 if {$changed > 0 || $open > 0} {
     error "eco_route: $changed held wires changed, $open routed nets open"
 }
