@@ -597,13 +597,19 @@ before any timing is run.
 Open items of sign-off
 ======================
 
-The views above were built and checked on the routed engine of r19, which
-came from one ``make signoff`` in a fresh clone with an empty build
-folder. Its sign-off run passes 29 checks, among them setup (+3.1 ps at
-SS) and hold (+3.4 ps at FF) in both modes at every corner, clock slew
-(30.6 ps at TT), DRC, LVS, IR drop (1.72%), equivalence, the rtl check and
-size, and fails only the electrical check on one net. The items below stay
-open, each with the figure of the latest run that measured it.
+The views were built by ``make views`` and checked by
+``scripts/check_engine_model.sh`` on the routed engine of r21
+(``runs/r21_engine_eco.rst``): 42 of 42 checks pass, the largest
+difference +7.6 ps on ``rpt_*`` output setup at SS. The insertion delays
+and the model-against-flat tables above are r19's; r21's layout differs
+from r19's by one buffer (``eco_limit_0``) and the 13 nets rerouted
+around it, with the same 57 Vt swaps. r21's sign-off run
+gives SIGNOFF PASS with 29 checks, among them setup (+3.1 ps at SS) and
+hold (+3.4 ps at FF) in both modes at every corner, clock slew (30.6 ps
+at TT), electrical, routing, DRC, LVS, IR drop (1.72%), equivalence, the
+rtl check and size. The
+items below stay open, each with the figure of the latest run that
+measured it.
 
 .. list-table::
    :header-rows: 1
@@ -612,35 +618,27 @@ open, each with the figure of the latest run that measured it.
    * - Item
      - Latest figure
      - What it means for the chip
-   * - Data slew
-     - 2 pins over 320 ps at every corner, both loads of ``net8629``,
-       123 um of wire from the placement buffer ``place8629``:
-       ``report/_5021_/A2`` 378.8 ps and ``place8628/A`` 378.0 ps at SS
-       (r19).
-     - Inside the macro, on a report-path net with setup to spare. The eco
-       stage now buffers such a net and reroutes only the unwired nets,
-       which no engine run has used yet.
    * - Clock spread
-     - ``clk`` registers over 67.5 ps at SS on r19's extraction (74.3 ps
+     - ``clk`` registers over 67.5 ps at SS on r21's extraction (74.3 ps
        at TT, 76.9 ps at FF), against a goal of 50 ps; sign-off's clock
-       checks pass, with 72.7 ps of skew.
-     - Inside the macro. The tree stage's balance ended within 35.0 ps on
-       global routes; the rest comes with the routed clock wires.
+       checks pass.
+     - Inside the macro. The spread grows from 55.5 ps on global routes
+       to 67.5 ps once routed; the two tails (143 registers early, 104
+       late) are named in the run record.
    * - Repair of the routed engine
-     - r19's eco stage met hold with 57 Vt swaps and no wire changed. A
-       repair that needs a buffer now reroutes only the unwired nets and
-       holds every other wire: 1,010 s with 0 violations on a lane test
-       eco of three buffers (r20), not yet run on the engine.
-     - None at the pins while swaps suffice.
+     - r21's eco stage met hold with 57 Vt swaps and mended r19's slew
+       miss with one buffer, rerouting 13 nets in one round with 0
+       violations from the router and from its checker. A repair with many
+       buffers has not been run on the engine.
+     - None at the pins while the repairs stay this small.
    * - Flat timing with both lanes
-     - Passes in all four sessions on r19's layouts: setup +3.1 ps at SS,
-       hold +1.9 ps at FF, across the lane pins +67.4 ps setup at SS and
-       +13.8 ps hold at FF in function (``scripts/flat_sta.sh``).
-     - None at the pins. Inside the macro, hold has 1.9 ps to spare at
-       FF in flat timing.
+     - Passes in all four sessions on r21's layouts: setup +3.1 ps at SS,
+       hold +3.1 ps at FF, across the lane pins +67.8 ps setup at SS and
+       +13.9 ps hold at FF in function (``scripts/flat_sta.sh``).
+     - None at the pins.
    * - Idle power
-     - Not measured on r19. On r17's layouts 8.64% of full load for the
-       engine and 1.23% for a lane, against 12%.
+     - Not finished on r21 when this was written. On r17's layouts 8.64%
+       of full load for the engine and 1.23% for a lane, against 12%.
      - The r17 figures stand for the power budget until a run measures
        the current layout.
 

@@ -10,39 +10,40 @@ from the committed files.
 Sign-off status
 ===============
 
-``csi_lane`` is signed off. ``csi_engine`` is not: its sign-off fails the
-electrical check on two pins of one net, and every other check passes.
+Both levels are signed off: ``signoff run --release`` gives SIGNOFF PASS
+to ``csi_lane`` and to ``csi_engine`` on the layouts of r21.
 
-=============  =================================================  ==========================================
-Level          ``signoff run --release``                          Run
-=============  =================================================  ==========================================
-``csi_lane``   SIGNOFF PASS, 27 checks pass, 7 do not apply       r19, flow of 3b2c3bf
-``csi_engine`` SIGNOFF FAIL, 29 checks pass, electrical fails     r19, flow of 3b2c3bf
-=============  =================================================  ==========================================
+==============  =================================================  ==========================================
+Level           ``signoff run --release``                          Run
+==============  =================================================  ==========================================
+``csi_lane``    SIGNOFF PASS, 26 checks pass, 8 do not apply       r21, flow of aeadbe8
+``csi_engine``  SIGNOFF PASS, 29 checks pass, 5 do not apply       r21, flow of aeadbe8
+==============  =================================================  ==========================================
 
-The figures are in the README's targets table and in
-``runs/r19_clean_run.rst``, which also records the wall time of every
+The lock check does not apply in the run's clone, which has no lock to
+compare with. The figures are in the README's targets table and in
+``runs/r21_engine_eco.rst``, which also records the wall time of every
 stage, of the sign-off runs and of ``make views``.
 
 Runs behind the figures
 =======================
 
-* r19: one ``make -j2 signoff`` in a fresh clone with an empty build
-  folder, started at 8fb37c6, with 3b2c3bf's eco stage pulled in during
-  the engine's detailed route. Both levels from synthesis to GDS, both
-  sign-off runs, the own checks (scan shift, reset, layout figures, flat
-  timing, clock figures), ``make views`` and the Liberty model check.
-* r17: idle engine and idle lane power, the latest on a routed engine
+* r20f: r20's build folder, begun from an empty folder in a fresh clone
+  at 3753e3d, finished by ``make -j2 signoff`` at 7a4daf2. Every stage
+  was reused by content where its inputs had not changed, so this is not
+  one uninterrupted run from an empty folder (``runs/r20_clean_run.rst``,
+  ``runs/r21_engine_eco.rst``).
+* r21: a copy of r20f's build folder in a fresh clone at aeadbe8, whose
+  eco stage reran; then ``signoff run --release`` of both levels, a
+  ``--record`` run of the lane, the own checks, ``make views`` and the
+  Liberty model check, all on r21's layouts.
+* r17: idle engine and idle lane power, where r21 has no figure
   (``doc/power.rst``).
 * r12: the ``hclk`` path slack of the fabric clock row.
 
-The flow of the released commit differs from r19's in the eco stage only:
-it also repairs Liberty slew and capacitance misses of the extraction, one
-buffer a net (2d3fca0, f0fbcb3), and its detailed route routes only the
-nets that the repair unwired, holding every other wire (0bf812f). r19b,
-r19's build folder rerun from the eco stage with the first change, is
-recorded in ``runs/r19_clean_run.rst``, and the lane test of the second in
-``runs/r20_clean_run.rst``; neither has an engine sign-off figure.
+The flow of the released commit is r21's. No run of it has gone from an
+empty build folder to GDS in one go; r19 was the last such run, with an
+earlier eco stage.
 
 Views and how to build them
 ===========================
@@ -59,27 +60,26 @@ From a clone, with the tools that the README names:
 and without supply pins, SPEF at SS, TT and FF, the func and shift SDC,
 and the Liberty models at SS, TT and FF, each with an early model for min
 analysis. The integration notes list each view, its target and what it was
-checked against. On r19 the model check passed all 42 checks.
+checked against. On r21 ``make views`` took 924 s and the model check
+696 s, and it passed all 42 checks (largest difference +7.6 ps, ``rpt_*``
+output setup at SS).
 
 Known open items
 ================
 
-* Engine data slew: 2 pins over 320 ps at every corner, both loads of one
-  123 um net (378.8 ps at SS). The eco stage of the released commit buffers
-  such nets and reroutes only the unwired nets. r19b ran the buffering on
-  r19's routed engine with the earlier whole-die reroute, which had not
-  finished (2,651 violations in its second iteration), and the new
-  reroute has run on a lane test only, so no sign-off run has judged
-  the repair.
-* ``clk`` register spread 67.5 ps at SS against the 50 ps goal; sign-off's
-  clock checks pass.
-* The reroute of the unwired nets alone has not run on the engine.
-* Idle power not measured on r19's layouts; r17's figures (8.64% and
+* ``clk`` register spread 67.5 ps at SS against the 50 ps goal on r21's
+  layout (``runs/r21_engine_eco.rst``); sign-off's clock checks pass.
+* The eco reroute's router loads the whole die, and the flow's eco
+  stage has repaired only one slew net and hold by Vt swaps on the
+  engine so far; a repair with many buffers has not been run.
+* Idle power not finished on r21's layouts; r17's figures (8.64% and
   1.23%) stand.
 * The fakeram SRAM views are typical only, so SRAM timing, power and drop
   figures are estimates; the lanes are timed by their Liberty views in
   the engine's sign-off, and flat in ``scripts/flat_sta.sh``.
 * No ATPG or capture simulation has been run.
+* No final rehearsal from a fresh clone and an empty build folder has run
+  on the released commit.
 
 Every pending sign-off item is listed in ``signoff/pending`` with its
 figure and cause.

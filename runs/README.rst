@@ -5,7 +5,7 @@ Runs
 Every flow run that decided something, in order. r05 ran the RTL of commit
 42ace73, r06 that of f5e3ecd, r07 a fresh clone of aaf10db, and r08 to r11
 the RTL of 5f53337 (unchanged since 5f6ba9e), as did r12 and r13. r14 to r17
-ran the RTL of 0adba9c, the new freeze, and so did r18 to r20. Slack is at the slow
+ran the RTL of 0adba9c, the new freeze, and so did r18 to r21. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold
 at the fast corner, both with ideal clocks until a clock tree exists and on extracted
 parasitics after routing. Overflow and DRC count stay empty until global
@@ -58,13 +58,18 @@ r20b   csi_lane    sign-off          +47.1    0          +12.4      0         0 
 r20b   csi_engine  global route      stopped                                                          ``r20_clean_run.rst``, setup repair at -334.9 ps with its margin; stopped by hand
 r20c   csi_lane    sign-off          +54.1    0          +11.7      0         0      3,981 (64%)      ``r20_clean_run.rst``, 2 long-net buffers, SIGNOFF PASS (release)
 r20c   csi_engine  clock tree        -31.5               +7.6                        33,711 (56%)     ``r20_clean_run.rst``, as r19; global route stopped by hand
-r20d   csi_engine  global route      -2416.3  -3,593.9                                                ``r20_clean_run.rst``, scratch session, before setup repair; lane_0 clock net at 1,184.1 fF
+r20d   csi_engine  global route      -2416.3  -3,593.9                                                ``r20_clean_run.rst``, scratch session, before setup repair; the session had loaded the lane's early views
+r20f   csi_lane    sign-off          +48.8    0          +11.8      0         0      3,982 (64%)      ``r21_engine_eco.rst``, r20's build folder finished, SIGNOFF PASS (record)
+r20f   csi_engine  global route      +2.7     0          +13.3      0                33,843 (56%)     ``r21_engine_eco.rst``, as r19
+r20f   csi_engine  sign-off          +3.1     0          +4.0       0         12     33,614           ``r21_engine_eco.rst``, SIGNOFF FAIL (routing, drc: corner spacing after the eco reroute of 195 nets; electrical only the stale slew row)
+r21    csi_lane    sign-off          +48.8    0          +11.8      0         0      3,982 (64%)      ``r21_engine_eco.rst``, SIGNOFF PASS (release)
+r21    csi_engine  sign-off          +3.1     0          +3.4       0         0      33,614           ``r21_engine_eco.rst``, eco fix on r20f's routed engine, 13 nets rerouted, SIGNOFF PASS (release)
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening
 unit, the canceller and the lane are in ``unit_trial_synthesis.rst``.
 
-``csi_engine_final.png`` is the routed engine of r19,
+``csi_engine_final.png`` is the routed engine of r21,
 ``csi_engine_place.png`` the placed engine of r11,
 ``csi_lane_place.png`` the placed lane of r05 and ``csi_lane_final.png``
 the routed lane of r08, written by ``make runs/LEVEL_place.png`` and

@@ -131,4 +131,5 @@ No engine of r20 reached detailed routing, so r20 has no engine sign-off
 figure, no own check on its layouts and no idle power. The lane's own
 checks were not run on r20 either. r20e, with r19's global route and the
 new eco stage, was started at 22:35 UTC and had not reached the engine's
-detailed route when this record was written.
+detailed route when this record was written. It was finished as r20f
+(``r21_engine_eco.rst``).

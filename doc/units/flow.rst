@@ -519,7 +519,13 @@ hold from -13.5 to -4.9 ps, and the cells left on the five remaining
 paths, from the regenerator's late subtree, were RVT already. Only if
 setup or hold still misses after the swaps does the stage go on to
 upsizing and hold buffers, which need new wires. A Vt swap keeps the cell's footprint and pins,
-so swapped cells keep their wires. Every other cell that existed before
+so swapped cells keep their wires. Ending the incremental global route,
+however, destroys the detailed wires of every net that it takes as
+changed, a swapped cell's nets included: in r20f the 56 hold swaps cost
+182 nets their wires that way, besides the 13 nets of the one limit
+buffer. So every wire is detached from its net while the repair works
+and put back afterwards, except on the nets that the repair changed; in
+r21 the same repair sent 13 nets to the reroute. Every other cell that existed before
 is locked while the new and upsized cells are legalized, the wires of
 every net on a new, upsized or moved cell are destroyed, and the global
 and detailed routers route those nets again. The signal nets of every cell
@@ -539,14 +545,27 @@ treats as fixed shapes. For the time of the route each held net's wire is
 copied into special wires, its guides and its pins' preferred access
 points are taken off (with a special net's guides in place the router
 stopped with DRT-0218, and with the access points in place it crashed
-while writing them back), and all of it is put back afterwards. If the
-router leaves violations against a held wire, those held nets are
-released and routed with the rest in a second round. At the end every
-held wire must be exactly as it was read and every routed net must reach
-all its pins, or the session stops without writing a database. On a test
-eco of the lane (three buffers and a Vt swap, 78 nets unwired, 3
-threads) it routed 82 nets in 1,010 s with 0 violations, where the plain
-reroute stopped with DRT-1231 after 1,586 s.
+while writing them back), and all of it is put back afterwards.
+
+The router does not apply the corner-to-corner spacing rule of M2 and M3
+against special shapes. In r20f it rerouted 195 nets with 0 violations
+in its own view, and sign-off then read 19 corner spacing violations in
+its routing check and 12 markers of M2.S.6 and M3.S.6 in the windows that
+its DRC deck sampled, each between a rerouted net and a held wire.
+``drt::check_drc``, run with every wire regular again, reported Corner
+Spacing in each of three marker areas that it was tried on. So the route
+runs in rounds: after each one the held wires are restored and
+``check_drc`` runs on boxes around the routed nets (on the whole engine
+die it took more than 22 GB and was stopped). Every net named in a
+violation, held or routed, clock nets included, loses its wire, and the
+next round routes those nets with the rest held again, at most four
+rounds. At the end every held wire must be exactly as it was read and
+every routed net must reach all its pins, or the session stops without
+writing a database. On a test eco of the lane (three buffers and a Vt
+swap, 78 nets unwired, 3 threads, before the rounds) it routed 82 nets in
+1,010 s with 0 violations, where the plain reroute stopped with DRT-1231
+after 1,586 s. In r21 on the engine it routed 13 nets in one round with
+0 violations from the router and from ``check_drc``.
 
 When the router stops with DRT-1231, the eco stage reads the pins that
 it named from that session's log, destroys the wires of every signal net
@@ -596,19 +615,27 @@ Open points
   a 123 um net of r19 more than 20% short of the extraction. Two fixes
   at global route were tried in r20 and withdrawn. A length bound in
   ``repair_design`` (80 um, then 100 um) made the setup repair after it
-  go down to about -500 ps at a clock gate enable, and one ``BUFx4`` on
-  each net over 100 um whose loads saw more than 150 ps (205 nets in the
-  engine) was followed by a setup repair that started at -2,416 ps. That
-  miss was later found on the same tree database before any long-net
-  buffer went in, behind the ``lane_0`` clock net (1,184.1 fF on global
-  routes), so the second fix was withdrawn without a fair trial. Such a
-  net is left to the eco stage for now, which buffers each net with a pin
-  over its limit on the extraction (``runs/r20_clean_run.rst``).
-* The eco stage's reroute of the unwired nets alone has run on a lane
-  test eco only, not yet on the engine. Its router still visits the
-  whole die in each iteration, so on the engine it will take several
-  times the lane's 1,010 s. Held wires keep only the default spacing
-  against clock nets with a non-default rule (54 such nets in the lane).
+  go down to about -500 ps at a clock gate enable. One ``BUFx4`` on each
+  net over 100 um whose loads saw more than 150 ps (205 nets in the
+  engine) was withdrawn after a scratch session read -2,416 ps of setup,
+  but that session had loaded the lane's early views, whose clock pin
+  carries the 1,176 fF of every lane flop, so the figure was not the
+  flow's and the fix has had no fair trial. Such a net is left to the eco
+  stage, which buffers each net with a pin over its limit on the
+  extraction; in r20f and r21 that mended r19's slew miss
+  (``runs/r21_engine_eco.rst``).
+* The eco reroute's router still loads the whole die: with 13 nets to
+  route it took most of r21's 910 s eco stage. Held wires keep only the
+  default spacing against clock nets with a non-default rule (54 such
+  nets in the lane).
+* The tree builder clones the regenerator's root gate and two of its
+  fine gates under slashed flat names (``clone_1_cg_regen/icg``,
+  ``clone_1_regen/_4307_``), which the SPEF reader takes for module
+  paths: the eco stage's session warns STA-1650 on 5 such nets, whose
+  parasitics it then does not read, so the repair times them without
+  their wires. On r20f's layout ``scripts/clock_figures.sh`` found every
+  driver with loads annotated; whether the final stage's reports read
+  those nets was not checked.
 
 * The lane is 25,449 cells against the 9,000 of the plan (and the ceiling
   of 18,000), and the rest of the engine 82,436 against 23,000 (ceiling
