@@ -636,11 +636,6 @@ measured it.
        hold +3.1 ps at FF, across the lane pins +67.8 ps setup at SS and
        +13.9 ps hold at FF in function (``scripts/flat_sta.sh``).
      - None at the pins.
-   * - Idle power
-     - Not finished on r21 when this was written. On r17's layouts 8.64%
-       of full load for the engine and 1.23% for a lane, against 12%.
-     - The r17 figures stand for the power budget until a run measures
-       the current layout.
 
 Outside sign-off, no ATPG or capture simulation has been run. The Runs
 page records what each run measured.

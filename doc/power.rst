@@ -163,6 +163,8 @@ Idle lane    ``csi_lane/synth.v``                          8.628 mW     0.156 mW
 Idle lane    ``csi_lane/final.v`` with ``final.spef``      13.809 mW    0.169 mW  1.22%    126e596
 Idle lane    routed lane of r17                            13.677 mW    0.168 mW  1.23%    e317028
 Idle engine  routed engine and lanes of r17, with SPEF     52.142 mW    4.506 mW  8.64%    e317028
+Idle lane    routed lane of r21                            13.678 mW    0.168 mW  1.23%    7a4daf2
+Idle engine  routed engine and lanes of r21, with SPEF     52.003 mW    4.727 mW  9.09%    7a4daf2
 ===========  ============================================  ===========  ========  =======  ==========
 
 Every lane run covered 9.30 us of full load (10,294 core cycles) and 3.62 us
@@ -178,6 +180,20 @@ dump. The full-load case of the engine with its lanes read 81.14 mW at TT
 and 77.94 mW at SS, of which 29.0 mW are the nine SRAMs at the
 specification's estimates, 13.45 and 13.47 mW the two lanes, 12.75 mW the
 engine's clock tree and 12.48 mW its other cells at TT.
+
+The r21 rows are on the released run's layouts (``runs/r21_engine_eco.rst``),
+in a clone of 7a4daf2 with the eco scripts of aeadbe8 in place, which
+the script does not read. The engine's two Verilator builds took 31 and
+32 minutes beside the sign-off runs, and the whole script 1 h 17 min.
+Every pin had activity from the dump (498,287 in the engine run, 91,282
+in the lane run), over the same windows as r17: 16.30 us of full load
+(18,029 core cycles, the ``basic`` case from the first RE beat to the last
+report beat) and 3.62 us of idle time. The full-load case of the engine
+with its lanes read 81.00 mW at TT and 77.79 mW at SS, of which 29.0 mW
+are the nine SRAMs at the specification's estimates (marked as
+estimates), 13.45 and 13.47 mW the two lanes (4.22 mW of each in its
+clock tree), 12.63 mW the engine's clock tree and 12.45 mW its other
+cells at TT.
 
 The routed engine of r19 (``runs/r19_clean_run.rst``) was not measured
 either: the script was stopped in its two Verilator builds, about 25

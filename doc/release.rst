@@ -35,10 +35,8 @@ Runs behind the figures
   ``runs/r21_engine_eco.rst``).
 * r21: a copy of r20f's build folder in a fresh clone at aeadbe8, whose
   eco stage reran; then ``signoff run --release`` of both levels, a
-  ``--record`` run of the lane, the own checks, ``make views`` and the
-  Liberty model check, all on r21's layouts.
-* r17: idle engine and idle lane power, where r21 has no figure
-  (``doc/power.rst``).
+  ``--record`` run of the lane, the own checks (idle power among them),
+  ``make views`` and the Liberty model check, all on r21's layouts.
 * r12: the ``hclk`` path slack of the fabric clock row.
 
 The flow of the released commit is r21's. No run of it has gone from an
@@ -72,8 +70,6 @@ Known open items
 * The eco reroute's router loads the whole die, and the flow's eco
   stage has repaired only one slew net and hold by Vt swaps on the
   engine so far; a repair with many buffers has not been run.
-* Idle power not finished on r21's layouts; r17's figures (8.64% and
-  1.23%) stand.
 * The fakeram SRAM views are typical only, so SRAM timing, power and drop
   figures are estimates; the lanes are timed by their Liberty views in
   the engine's sign-off, and flat in ``scripts/flat_sta.sh``.

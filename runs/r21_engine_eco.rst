@@ -154,10 +154,11 @@ ran beside them and repeated some):
 * Clock figures: FAIL, ``clk`` register spread 67.5 ps at SS against
   50 ps (74.3 ps TT, 76.9 ps FF); the lane 28.5 ps; clock pin slew
   47.5 ps at TT, the worst on ``lane_0/clk``.
-* Idle power: the lane's figures were simulated, and the engine's
-  Verilator builds took 31 and 32 minutes; the engine's simulation had
-  not ended when this record was written, so r21 has no idle power
-  figure.
+* Idle power (1 h 17 min, the engine's Verilator builds 31 and 32
+  minutes): idle engine 4.727 of 52.003 mW, 9.09%, and idle lane 0.168 of
+  13.678 mW, 1.23%, against 12%: PASS, every pin annotated. Full load at
+  TT 81.00 mW, at SS 77.79 mW, with the SRAMs at their estimates
+  (``doc/power.rst``).
 
 On r20f's layouts the same checks had given the same results (scan shift,
 reset, layout figures and all four flat timing sessions PASS; clock

@@ -27,8 +27,8 @@ checks pass. No run of the released flow has gone from an empty build
 folder to GDS in one go. Open: the `clk` registers spread over 67.0 ps at
 SS against a 50 ps goal (r21). The own checks on r21's layouts pass
 (scan shift through every chain, reset, layout figures, flat timing in
-both modes at SS and FF) except that clock spread; idle power on r21 was
-still running when this was written, so r17's figures stand. The hand-off
+both modes at SS and FF, idle power 9.09% and idle lane power 1.23%)
+except that clock spread. The hand-off
 views of r21 pass all 42 checks of the model check.
 
 RTL freeze: the RTL is frozen at 0adba9c. Its changes each answer a
@@ -59,8 +59,8 @@ from a report, a review or a failing test, written in its commit.
 | Static IR drop | 3% (engine 2.5%, lane 0.5%) | engine 1.72% (12.07 mV); lane 0.30% (2.09 mV) | lane and engine r21 (`signoff run --release`) |
 | Power | | engine 92.43 mW on the workload, typical, of which 84.34 mW in the lanes (from the lane's run) and the SRAMs (estimates); lane 13.70 mW | lane and engine r21 (`signoff run --release`) |
 | SLVT share | <= 35% of cells over all levels | 28.4% (41,153 of 144,938 cells, routed engine and lanes) | `scripts/layout_figures.py`, r21 |
-| Idle lane power | <= 12% of its full load | 1.23% of a full load of 13.677 mW at TT (routed lane); not finished on r21 | `scripts/idle_power.py`, r17 |
-| Idle power | <= 12% of full load | 8.64% (4.506 of 52.142 mW) on the routed engine and lanes of r17 with their SPEF; not finished on r21 | `scripts/idle_power.py`, r17 |
+| Idle lane power | <= 12% of its full load | 1.23% of a full load of 13.678 mW at TT (routed lane) | `scripts/idle_power.py`, r21 |
+| Idle power | <= 12% of full load | 9.09% (4.727 of 52.003 mW) on the routed engine and lanes with their SPEF; full load 81.00 mW at TT and 77.79 mW at SS with the SRAMs at the specification's estimates | `scripts/idle_power.py`, r21 |
 | Flops behind clock gates | >= 92% | 96.9% (18,764 of 19,359, routed engine and lanes) | `scripts/layout_figures.py`, r21 |
 | Scan chains | every chain shifts | lane 2 chains (1,871 and 1,870 flops) and engine 8 chains pass on the routed netlists (`final.v`); engine chains 0 to 5 are 2,734 flops long, 6 2,728, 7 (`hclk`) 227 | `scripts/scan_shift.py`, r21 |
 | Flat timing | both levels' routed netlists and SPEF, SS and FF, both modes | all four sessions pass: func setup +3.1 ps SS, hold +3.1 ps FF, across the lane pins setup +67.8 ps SS and hold +13.9 ps FF; shift setup +188.0 ps SS, hold +3.4 ps FF (scan_en left free, so its own paths are not timed) | `scripts/flat_sta.sh`, r21 |
