@@ -24,7 +24,7 @@ failed r20f's sign-off. aeadbe8 keeps the wires of Vt-swapped cells and
 checks every reroute with the router's own checker; r21 rerouted 13 nets
 in one round with 0 violations, and sign-off's routing, DRC and electrical
 checks pass. No run of the released flow has gone from an empty build
-folder to GDS in one go. Open: the `clk` registers spread over 67.0 ps at
+folder to GDS in one go. Open: the `clk` registers spread over 67.5 ps at
 SS against a 50 ps goal (r21). The own checks on r21's layouts pass
 (scan shift through every chain, reset, layout figures, flat timing in
 both modes at SS and FF, idle power 9.09% and idle lane power 1.23%)
