@@ -307,33 +307,41 @@ ci: model bench ci-flow early
 
 # Full sign-off of both levels from the committed files, then the project's
 # own checks of what sign-off does not measure. Every step runs; the target
-# fails at the end if any of them failed.
+# fails at the end if any of them failed. Each level's sign-off run starts
+# as soon as its GDS exists, so the lane's runs while the engine is routed
+# (make -j3). The own checks run side by side, each into its own log under
+# build/checks, which is printed in order once all have ended: run one by
+# one they took about 1 h 40 min, most of it in Verilator builds of the
+# routed engine.
 SIGNOFF_DIR := build/signoff
-OWN_CHECKS := \
-	"python3 scripts/scan_shift.py csi_lane --out build/checks/scan_lane" \
-	"python3 scripts/scan_shift.py csi_engine --out build/checks/scan_engine" \
-	"sh scripts/xcheck.sh build/checks/xcheck" \
-	"python3 scripts/layout_figures.py" \
-	"bash scripts/flat_sta.sh build/checks/flat_sta" \
-	"bash scripts/clock_figures.sh build/checks/clocks" \
-	"python3 scripts/idle_power.py --target both --out build/checks/power"
+OWN_CHECKS := scan_lane scan_engine xcheck layout_figures flat_sta clock_figures idle_power
+scan_lane_CHECK := python3 scripts/scan_shift.py csi_lane --out build/checks/scan_lane
+scan_engine_CHECK := python3 scripts/scan_shift.py csi_engine --out build/checks/scan_engine
+xcheck_CHECK := sh scripts/xcheck.sh build/checks/xcheck
+layout_figures_CHECK := python3 scripts/layout_figures.py
+flat_sta_CHECK := bash scripts/flat_sta.sh build/checks/flat_sta
+clock_figures_CHECK := bash scripts/clock_figures.sh build/checks/clocks
+idle_power_CHECK := python3 scripts/idle_power.py --target both --out build/checks/power
 
-.PHONY: signoff signoff-runs own-checks
+.PHONY: signoff signoff-runs own-checks $(foreach level,$(LEVELS),signoff-$(level))
 signoff: signoff-runs own-checks
 
-signoff-runs: build/csi_lane/final.gds build/csi_engine/final.gds
-	@failed=0; \
-	for level in csi_lane csi_engine; do \
-		signoff run signoff/$$level.toml --record --out $(SIGNOFF_DIR)/$$level > build/$$level/signoff.log 2>&1 || failed=1; \
-		tail -1 build/$$level/signoff.log; \
-	done; \
-	exit $$failed
+signoff-runs: $(foreach level,$(LEVELS),signoff-$(level))
+
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: build/%/final.gds
+	@signoff run signoff/$*.toml --record --out $(SIGNOFF_DIR)/$* > build/$*/signoff.log 2>&1; \
+	status=$$?; tail -1 build/$*/signoff.log; exit $$status
 
 own-checks: build/csi_lane/final.odb build/csi_engine/final.odb
+	@mkdir -p build/checks
+	@rm -f $(foreach check,$(OWN_CHECKS),build/checks/$(check).status build/checks/$(check).time)
+	@$(foreach check,$(OWN_CHECKS),( $(TIME) -o build/checks/$(check).time $($(check)_CHECK) \
+		> build/checks/$(check).log 2>&1; echo $$? > build/checks/$(check).status ) & ) wait
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
-		echo "== $$check"; \
-		$$check || { echo "FAILED: $$check"; failed=1; }; \
+		echo "== $$check ($$(tail -1 build/checks/$$check.time 2>/dev/null))"; \
+		cat build/checks/$$check.log; \
+		test "$$(cat build/checks/$$check.status 2>/dev/null)" = 0 || { echo "FAILED: $$check"; failed=1; }; \
 	done; \
 	exit $$failed
 

@@ -50,7 +50,7 @@ From a clone, with the tools that the README names:
 
 .. code-block:: text
 
-   make signoff      # both levels to GDS, sign-off runs, own checks
+   make -j3 signoff  # both levels to GDS, sign-off runs, own checks
    make views        # the engine's hand-off views in build/csi_engine/views
    bash scripts/check_engine_model.sh
 

@@ -97,7 +97,7 @@ the project's sign-off and judges every level.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (CI sets `NUM_CORES=12`): model tests, sign-off's lock, design, bench, coverage and mutant checks at both levels, the lane through placement with the floorplan check and sign-off's early checks, and sign-off's constraint checks on the engine's synthesized netlist. The engine's layout is left to `make signoff` |
-| `make signoff` | both levels from synthesis to GDS, the lane first, then a full sign-off run of each (`--record`), then the own checks below; fails if any of them fails |
+| `make -j3 signoff` | both levels from synthesis to GDS, the lane first; a full sign-off run of each level (`--record`) as soon as its GDS exists; then the own checks below, side by side, each with its log, wall time and memory in `build/checks/`; fails if any of them fails |
 | `make gds-csi_lane`, `make gds-csi_engine` | a level through routing, extraction and GDS |
 | `make views` | the engine's hand-off views from its routed database: LEF abstract, netlists, SPEF, func and shift SDC, Liberty models at SS, TT and FF, each with an early model for min analysis (`doc/integration.rst`) |
 | `bash scripts/check_engine_model.sh` | each engine Liberty model, late for setup and early for hold, against flat timing of the routed engine, per port group (`doc/integration.rst`) |
