@@ -114,8 +114,10 @@ endef
 
 # Synthesis through ORFS with our own Yosys script
 # DONT_USE_CELLS goes on the command line because the platform sets it
-# unconditionally. DFFHQx4 is added because it has no scan twin.
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# unconditionally. DFFHQx4 is added because it has no scan twin. ORFS runs
+# with one job: under make -j3 it ran do-yosys beside do-yosys-canonicalize,
+# whose output do-yosys reads, and synthesis stopped on a missing file.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(CURDIR)/build/$*/orfs NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*'
