@@ -84,7 +84,8 @@ cts_INPUTS = build/$*/place.digest flow/scripts/cts.tcl flow/scripts/clock_repor
 	$(if $(filter csi_engine,$*),flow/scripts/macro_clocks.tcl $(LANE_LIBS) build/csi_lane/clock.txt)
 grt_INPUTS = build/$*/cts.digest flow/scripts/grt.tcl $(if $(filter csi_engine,$*),flow/scripts/hold_trim.tcl)
 route_INPUTS = build/$*/grt.digest flow/scripts/drt.tcl
-eco_INPUTS = build/$*/route.digest flow/scripts/eco.tcl flow/scripts/buffer_loads.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl
+eco_INPUTS = build/$*/route.digest flow/scripts/eco.tcl flow/scripts/buffer_loads.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl \
+	flow/scripts/net_names.tcl flow/scripts/clock_trim.tcl
 final_INPUTS = build/$*/eco.digest flow/scripts/final.tcl flow/scripts/clock_report.tcl
 gds_INPUTS = build/$*/final.digest $(if $(filter csi_engine,$*),build/csi_lane/final.gds)
 views_INPUTS = build/csi_lane/final.digest flow/scripts/views.tcl constraints/csi_lane.sdc \

@@ -1,10 +1,13 @@
 # ECO stage: timing repair on the routed database against extracted parasitics
-# The routed database is extracted and timed at both corners. If setup or
-# hold misses, the resizer repairs it, only new and resized cells are
-# legalized, the wires of every net whose pins changed or moved are
-# destroyed, and the router routes them again. A routed database that
-# meets timing is passed on unchanged, byte for byte.
+# The routed database is extracted and timed at both corners, and the clock
+# spread is trimmed by Vt swaps of clock cells. If setup or hold misses,
+# the resizer repairs it, only new and resized cells are legalized, the
+# wires of every net whose pins changed or moved are destroyed, and the
+# router routes them again. A routed database that meets timing with
+# nothing to trim or rename is passed on unchanged, byte for byte.
 source flow/scripts/load.tcl
+source flow/scripts/net_names.tcl
+source flow/scripts/clock_trim.tcl
 read_db $out/route.odb
 set_dont_use $dont_use
 set ::clock_tree_built 1
@@ -12,6 +15,8 @@ read_sdc constraints/$design.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+# extract.tcl renames the same objects in its own session
+set renamed [escape_stray_slashes $block]
 set top_layer [dict get {csi_lane M5 csi_engine M7} $design]
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 
@@ -49,11 +54,30 @@ proc limit_misses {} {
 lassign [extracted_timing $out/route.odb $out/eco_before.spef] setup hold
 set limits [limit_misses]
 puts "eco: $limits slew and capacitance misses on the extraction"
+
+# Clock spread trim (clock_trim.tcl), ahead of the repairs, which then
+# time the trimmed tree. The limit is 5 ps inside the goal of 50 ps that
+# scripts/clock_figures.sh judges on the final extraction.
+set trims [trim_clock_spread clk 45.0 3.0 40]
+if {$trims > 0} {
+    sta::delays_invalid
+    sta::arrivals_invalid
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set limits [limit_misses]
+    puts [format "eco: %d clock cells swapped, setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" \
+        $trims $setup $hold $limits]
+}
 if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0} {
-    puts "eco: timing met, routed database passed on"
-    # a copy keeps its source's time, which make would take for stale
-    file copy -force $out/route.odb $out/eco.odb
-    file mtime $out/eco.odb [clock seconds]
+    if {$trims == 0 && $renamed == 0} {
+        puts "eco: timing met, routed database passed on"
+        # a copy keeps its source's time, which make would take for stale
+        file copy -force $out/route.odb $out/eco.odb
+        file mtime $out/eco.odb [clock seconds]
+    } else {
+        puts "eco: timing met, no wire changed"
+        write_db $out/eco.odb
+    }
     exit
 }
 
