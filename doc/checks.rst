@@ -334,6 +334,9 @@ A session fails when:
   target of the balanced tree, Implementation flow, Clocking)
 * a driver with loads has no parasitics, the annotation report cannot be
   read, a register clock pin has no arrival, or no register is found
+* ``read_spef`` names a net or pin of the SPEF that it cannot find in the
+  netlist (until 043ffa8 only its errors counted, and such warnings went
+  unseen)
 
 Both limits can be set for a test (``CLOCK_SLEW_LIMIT``,
 ``CLOCK_SPREAD_LIMIT``). The reports go to ``build/checks/clocks/`` or to
@@ -351,6 +354,9 @@ moved to their sinks, unbalanced tree)     of 178.5 ps, and 184.6 ps of slew at
                                            ``regen/s2_alt`` at SS
 ``CLOCK_SLEW_LIMIT=10`` on the lane of     FAIL at TT, 3,718 clock pins over 10 ps (worst 21.2 ps)
 this session's first route
+r23's lane at SS with its SPEF's first     FAIL, "read_spef could not find 1 names of the SPEF in
+``*D_NET`` renamed ``no_such_net``         the netlist" and "1 drivers with loads have no
+                                           parasitics"; the unchanged SPEF passes
 =========================================  ==========================================================
 
 Results

@@ -35,6 +35,12 @@ set spef_log [sta::redirect_string_end]
 if {[regexp -nocase {error} $spef_log]} {
     lappend problems "read_spef reported errors"
 }
+# A name that the reader cannot find leaves its net without wires, which
+# would move the arrivals behind it without any other sign.
+set unknown [regexp -all -nocase {not found} $spef_log]
+if {$unknown > 0} {
+    lappend problems "read_spef could not find $unknown names of the SPEF in the netlist"
+}
 
 # Every driver with a load must have parasitics. The tree builder's dummy
 # loads (clkload*) drive nothing and are left out.

@@ -216,7 +216,11 @@ clone is named after the flat name of its original with a prefix, such as
 the slash and looks for a module ``clone_1_regen``. In r17 two cloned
 clock gates and the gated clock nets of 46 registers were left without
 parasitics (STA-1648 and STA-1650) in the eco stage, the final reports
-and the hand-off views, while sign-off's own extraction saw them.
+and the hand-off views, while sign-off's own extraction saw them. The tree
+builder still clones clock gates so. Since 043ffa8 the eco stage and its
+extraction session escape every such slash whose prefix is no module
+instance (``flow/scripts/net_names.tcl``), as synthesis escapes its own
+flat names, and r23's eco and final logs have no STA-1650.
 
 Clocking
 ========
@@ -482,9 +486,21 @@ Between the route and the final stage, the eco stage times the routed
 database on extracted parasitics (``flow/scripts/eco.tcl``). The
 extraction runs in an openroad session of its own
 (``flow/scripts/extract.tcl``), for the same reason, and the eco session
-reads its SPEF at both corners. A database that meets setup and hold at
-both corners is passed on unchanged, byte for byte; the lane's is. One
-that misses gets setup repair and then hold repair to a 5 ps margin, with
+reads its SPEF at both corners. First the stage trims the
+spread of the ``clk`` registers' insertion delay at SS
+(``flow/scripts/clock_trim.tcl``). Every clock buffer of the tree is
+SLVT and every clock gate RVT, and the Vt flavours of a cell share size
+and pins, so a slower flavour delays a subtree with no new wire. Each
+round takes the earliest register and swaps the highest cell on its clock
+path that has a slower flavour and whose registers stay short of the
+latest register's arrival by 3 ps; a swap that carries any of them past
+it is undone. The rounds stop once every register lies within 45 ps of
+the latest, 5 ps inside the goal of 50 ps. On r21's routed engine (r23)
+six swaps took the spread from 67.4 to 43.4 ps with setup unchanged and
+the hold miss on the extraction from -10.6 to -5.1 ps
+(``runs/r23_clock_trim.rst``). A database that meets setup and hold at
+both corners with nothing to trim or rename is passed on unchanged, byte
+for byte; the lane's is. One that misses gets setup repair and then hold repair to a 5 ps margin, with
 the global router in incremental mode. A pin over its Liberty slew or
 capacitance limit on the extraction counts as a miss too. Each net with
 such a pin gets one ``BUFx4`` halfway between its driver and the loads
@@ -630,12 +646,16 @@ Open points
   nets in the lane).
 * The tree builder clones the regenerator's root gate and two of its
   fine gates under slashed flat names (``clone_1_cg_regen/icg``,
-  ``clone_1_regen/_4307_``), which the SPEF reader takes for module
-  paths: the eco stage's session warns STA-1650 on 5 such nets, whose
-  parasitics it then does not read, so the repair times them without
-  their wires. On r20f's layout ``scripts/clock_figures.sh`` found every
-  driver with loads annotated; whether the final stage's reports read
-  those nets was not checked.
+  ``clone_1_regen/_4307_``). Up to r21 the eco and final sessions warned
+  STA-1650 on them and timed those nets without their wires; since
+  043ffa8 the eco stage escapes the slash (Clocking). The tree stage and
+  global route still time them on estimates, which do not go through a
+  SPEF.
+* The clock trim balances the late arrivals at SS only. On r23 the
+  ``clk`` registers spread over 43.4 ps at SS but 60.3 ps at TT and
+  69.4 ps at FF (r21: 74.3 and 76.9 ps). It can only slow subtrees down,
+  so the latest register sets the bound: on r23 the whitening registers
+  behind the repeaters ``wire10329`` and ``wire10328`` (770.6 ps at SS).
 
 * The lane is 25,449 cells against the 9,000 of the plan (and the ceiling
   of 18,000), and the rest of the engine 82,436 against 23,000 (ceiling
