@@ -176,22 +176,24 @@ pin is the insertion delay that the chip's tree must allow for. Either the
 chip's tree delivers the edge to the ``clk`` pin early by that delay,
 relative to the chip flops that talk to the instance, or the chip's side of
 every budget shrinks by it. These figures are from the hand-off views of
-the routed engine of r19 (``scripts/check_engine_model.sh``, which names
-each reference register), late and early at each corner, without OCV
-derates:
+the routed engine of r22, the release rehearsal
+(``scripts/check_engine_model.sh``, which names each reference register),
+late and early at each corner, without OCV derates:
 
 =======  ==================================  ==================================
 Corner   ``clk`` reference, late / early ps  ``hclk`` reference, late / early ps
 =======  ==================================  ==================================
-SS       705.6 / 687.3                       163.7 / 157.9
-TT       544.4 / 532.0                       124.7 / 120.7
+SS       703.4 / 689.6                       163.7 / 157.9
+TT       544.4 / 531.9                       124.7 / 120.7
 FF       454.4 / 445.5                       103.4 / 100.5
 =======  ==================================  ==================================
 
-The reference registers are ``canc/acc/term_rows[1][24]`` at SS,
-``nest/d_value[69]`` at TT and ``chq/entry[3][2]`` at FF for ``clk``, and
-registers of the AHB register block for ``hclk``. r19's final stage reports
-these arrivals at all registers on its extraction:
+The reference registers are ``chq/ch_state[0]`` at SS,
+``regen/x2_next[18]`` at TT and ``chq/entry[2][41]`` at FF for ``clk``, and
+registers of the AHB register block for ``hclk``
+(``regs/done_toggle_sync/chain[1]`` at SS, ``regs/discarded[7]`` at TT and
+FF). r22's final stage reports these arrivals at all registers on its
+extraction:
 
 =======  =========  ==================  ======  ==================  ======
 Clock    Registers  Late (SS) ps        Spread  Early (FF) ps       Spread
@@ -552,29 +554,30 @@ A model folder without the SDC, a corner without its model and an unknown
 corner each stop the script with FAIL before any timing is run. A figure
 line that cannot be parsed also fails, but no such line has been forced.
 
-Results on the routed engine of r19 (``runs/r19_clean_run.rst``), with the
-views built by ``make views`` in that run's clone (811 s, three model
-sessions among them) and then ``scripts/check_engine_model.sh`` (337 s):
-all 42 checks pass and the script exits with 0. The largest difference is
-+7.6 ps, on ``rpt_*`` output setup at SS. Model against flat without
-derates, in ps:
+Results on the routed engine of r22, the release rehearsal
+(``runs/r22_clean_run.rst``), with the views built by ``make views`` in
+that run's clone (727 s, three model sessions among them) and then
+``scripts/check_engine_model.sh`` (370 s): all 42 checks pass and the
+script exits with 0. The largest difference is +7.6 ps, on ``rpt_*``
+output setup at SS. The figures are those of r21's views to the tenth of
+a picosecond. Model against flat without derates, in ps:
 
 =================  =====  =============  =============  =============
 Group              Check  SS             TT             FF
 =================  =====  =============  =============  =============
-``re_*``           setup  158.8 / 158.8  270.5 / 270.3  330.0 / 329.6
-``re_*``           hold   132.5 / 134.0  87.9 / 86.2    62.9 / 60.5
-``ch_*`` inputs    setup  171.4 / 171.3  278.5 / 278.3  335.2 / 334.8
-``ch_*`` inputs    hold   184.4 / 183.2  118.9 / 118.6  75.0 / 75.1
-``ch_ready``       setup  241.5 / 236.5  309.2 / 306.2  345.8 / 344.0
-``ch_ready``       hold   206.2 / 210.6  143.1 / 145.8  106.8 / 108.5
-``rpt_ready``      setup  139.4 / 138.2  232.3 / 231.2  284.0 / 283.1
-``rpt_ready``      hold   153.3 / 153.6  98.6 / 99.2    65.6 / 66.3
-``rpt_*`` outputs  setup  63.9 / 56.3    171.0 / 165.8  229.5 / 226.7
-``rpt_*`` outputs  hold   133.6 / 139.3  86.4 / 90.2    59.7 / 62.5
+``re_*``           setup  161.0 / 160.9  270.5 / 270.3  330.0 / 329.5
+``re_*``           hold   134.9 / 136.3  87.9 / 86.2    62.8 / 60.4
+``ch_*`` inputs    setup  173.6 / 173.5  278.5 / 278.3  335.2 / 334.7
+``ch_*`` inputs    hold   186.8 / 185.6  118.8 / 118.5  74.9 / 75.1
+``ch_ready``       setup  239.3 / 234.3  309.2 / 306.2  345.8 / 344.0
+``ch_ready``       hold   203.8 / 208.2  143.1 / 145.8  106.8 / 108.5
+``rpt_ready``      setup  141.4 / 140.2  232.1 / 231.1  283.9 / 282.9
+``rpt_ready``      hold   155.9 / 156.2  98.7 / 99.3    65.7 / 66.3
+``rpt_*`` outputs  setup  61.9 / 54.3    171.1 / 166.0  229.6 / 226.8
+``rpt_*`` outputs  hold   131.1 / 136.8  86.3 / 90.1    59.6 / 62.4
 AHB inputs         setup  725.9 / 726.1  858.7 / 858.4  931.9 / 931.4
 AHB inputs         hold   49.0 / 48.2    31.4 / 31.1    20.4 / 20.5
-AHB outputs        setup  707.3 / 702.3  885.0 / 882.0  974.8 / 972.9
+AHB outputs        setup  707.2 / 702.2  885.0 / 882.0  974.8 / 972.9
 AHB outputs        hold   139.3 / 143.7  95.1 / 97.8    69.6 / 71.4
 =================  =====  =============  =============  =============
 
@@ -601,9 +604,8 @@ The views were built by ``make views`` and checked by
 ``scripts/check_engine_model.sh`` on the routed engine of r21
 (``runs/r21_engine_eco.rst``): 42 of 42 checks pass, the largest
 difference +7.6 ps on ``rpt_*`` output setup at SS. The insertion delays
-and the model-against-flat tables above are r19's; r21's layout differs
-from r19's by one buffer (``eco_limit_0``) and the 13 nets rerouted
-around it, with the same 57 Vt swaps. r21's sign-off run
+and the model-against-flat tables above are those of r22, whose netlist
+and DEF are r21's. r21's sign-off run
 gives SIGNOFF PASS with 29 checks, among them setup (+3.1 ps at SS) and
 hold (+3.4 ps at FF) in both modes at every corner, clock slew (30.6 ps
 at TT), electrical, routing, DRC, LVS, IR drop (1.72%), equivalence, the

@@ -10,38 +10,44 @@ from the committed files.
 Sign-off status
 ===============
 
-Both levels are signed off: ``signoff run --release`` gives SIGNOFF PASS
-to ``csi_lane`` and to ``csi_engine`` on the layouts of r21.
+Both levels are signed off. The release rehearsal r22 ran ``make -j3
+signoff`` in a fresh clone of d0909a1, whose flow files are those of the
+released commit, from an empty build folder (``runs/r22_clean_run.rst``),
+and its sign-off runs give SIGNOFF PASS at both levels:
 
 ==============  =================================================  ==========================================
-Level           ``signoff run --release``                          Run
+Level           Sign-off                                           Run
 ==============  =================================================  ==========================================
-``csi_lane``    SIGNOFF PASS, 26 checks pass, 8 do not apply       r21, flow of aeadbe8
-``csi_engine``  SIGNOFF PASS, 29 checks pass, 5 do not apply       r21, flow of aeadbe8
+``csi_lane``    SIGNOFF PASS, 25 checks pass, 9 do not apply       r22, ``make -j3 signoff`` (``--record``)
+``csi_engine``  SIGNOFF PASS, 28 checks pass, 6 do not apply       r22, ``make -j3 signoff`` (``--record``)
+``csi_lane``    SIGNOFF PASS, 26 checks pass, 8 do not apply       r21, ``signoff run --release``
+``csi_engine``  SIGNOFF PASS, 29 checks pass, 5 do not apply       r21, ``signoff run --release``
 ==============  =================================================  ==========================================
 
-The lock check does not apply in the run's clone, which has no lock to
-compare with. The figures are in the README's targets table and in
-``runs/r21_engine_eco.rst``, which also records the wall time of every
-stage, of the sign-off runs and of ``make views``.
+r22's lane and engine netlists and DEF are byte for byte r21's, which
+``signoff run --release`` signed off on its own layouts. The lock check
+does not apply in a clone, which has no lock to compare with; a
+``--record`` run does not compare with the record it writes. The figures
+are in the README's targets table and in the two run records.
 
 Runs behind the figures
 =======================
 
-* r20f: r20's build folder, begun from an empty folder in a fresh clone
-  at 3753e3d, finished by ``make -j2 signoff`` at 7a4daf2. Every stage
-  was reused by content where its inputs had not changed, so this is not
-  one uninterrupted run from an empty folder (``runs/r20_clean_run.rst``,
-  ``runs/r21_engine_eco.rst``).
+* r22: the rehearsal above, then ``make views`` and
+  ``scripts/check_engine_model.sh`` in the same clone, with the wall time
+  of each (below and in ``runs/r22_clean_run.rst``).
 * r21: a copy of r20f's build folder in a fresh clone at aeadbe8, whose
-  eco stage reran; then ``signoff run --release`` of both levels, a
-  ``--record`` run of the lane, the own checks (idle power among them),
-  ``make views`` and the Liberty model check, all on r21's layouts.
+  eco stage reran; ``signoff run --release`` of both levels on its
+  layouts (``runs/r21_engine_eco.rst``).
 * r12: the ``hclk`` path slack of the fabric clock row.
 
-The flow of the released commit is r21's. No run of it has gone from an
-empty build folder to GDS in one go; r19 was the last such run, with an
-earlier eco stage.
+Rehearsal
+=========
+
+From the start of ``make -j3 signoff`` in the fresh clone to both GDS
+took 4 h 2 min, and the whole target 18,490 s (5 h 8 min), ending with
+status 2 on the clock spread (below); ``make views`` took 727 s and the
+model check 370 s (``runs/r22_clean_run.rst``).
 
 Views and how to build them
 ===========================
@@ -58,15 +64,16 @@ From a clone, with the tools that the README names:
 and without supply pins, SPEF at SS, TT and FF, the func and shift SDC,
 and the Liberty models at SS, TT and FF, each with an early model for min
 analysis. The integration notes list each view, its target and what it was
-checked against. On r21 ``make views`` took 924 s and the model check
-696 s, and it passed all 42 checks (largest difference +7.6 ps, ``rpt_*``
-output setup at SS).
+checked against. On r22 the model check passed all 42 checks (largest
+difference +7.6 ps, ``rpt_*`` output setup at SS).
 
 Known open items
 ================
 
-* ``clk`` register spread 67.5 ps at SS against the 50 ps goal on r21's
-  layout (``runs/r21_engine_eco.rst``); sign-off's clock checks pass.
+* ``clk`` register spread 67.5 ps at SS against the 50 ps goal on r22's
+  layout, as on r21's (``scripts/clock_figures.sh``; 74.3 ps at TT,
+  76.9 ps at FF); sign-off's clock checks pass. So ``make signoff`` ends
+  failed on that own check.
 * The eco reroute's router loads the whole die, and the flow's eco
   stage has repaired only one slew net and hold by Vt swaps on the
   engine so far; a repair with many buffers has not been run.
@@ -74,8 +81,6 @@ Known open items
   figures are estimates; the lanes are timed by their Liberty views in
   the engine's sign-off, and flat in ``scripts/flat_sta.sh``.
 * No ATPG or capture simulation has been run.
-* No final rehearsal from a fresh clone and an empty build folder has run
-  on the released commit.
 
 Every pending sign-off item is listed in ``signoff/pending`` with its
 figure and cause.

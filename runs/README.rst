@@ -5,7 +5,7 @@ Runs
 Every flow run that decided something, in order. r05 ran the RTL of commit
 42ace73, r06 that of f5e3ecd, r07 a fresh clone of aaf10db, and r08 to r11
 the RTL of 5f53337 (unchanged since 5f6ba9e), as did r12 and r13. r14 to r17
-ran the RTL of 0adba9c, the new freeze, and so did r18 to r21. Slack is at the slow
+ran the RTL of 0adba9c, the new freeze, and so did r18 to r22. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold
 at the fast corner, both with ideal clocks until a clock tree exists and on extracted
 parasitics after routing. Overflow and DRC count stay empty until global
@@ -64,12 +64,15 @@ r20f   csi_engine  global route      +2.7     0          +13.3      0           
 r20f   csi_engine  sign-off          +3.1     0          +4.0       0         12     33,614           ``r21_engine_eco.rst``, SIGNOFF FAIL (routing, drc: corner spacing after the eco reroute of 195 nets; electrical only the stale slew row)
 r21    csi_lane    sign-off          +48.8    0          +11.8      0         0      3,982 (64%)      ``r21_engine_eco.rst``, SIGNOFF PASS (release)
 r21    csi_engine  sign-off          +3.1     0          +3.4       0         0      33,614           ``r21_engine_eco.rst``, eco fix on r20f's routed engine, 13 nets rerouted, SIGNOFF PASS (release)
+r22    csi_lane    sign-off          +48.8    0          +11.8      0         0      3,982 (64%)      ``r22_clean_run.rst``, release rehearsal, fresh clone, empty build folder, SIGNOFF PASS (record)
+r22    csi_engine  global route      +2.7     0          +13.3      0                33,843 (56%)     ``r22_clean_run.rst``, as r19 and r20f
+r22    csi_engine  sign-off          +3.1     0          +3.4       0         0      33,614           ``r22_clean_run.rst``, same netlist and DEF as r21, SIGNOFF PASS (record), make signoff failed on the clock spread own check
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening
 unit, the canceller and the lane are in ``unit_trial_synthesis.rst``.
 
-``csi_engine_final.png`` is the routed engine of r21,
+``csi_engine_final.png`` is the routed engine of r22,
 ``csi_engine_place.png`` the placed engine of r11,
 ``csi_lane_place.png`` the placed lane of r05 and ``csi_lane_final.png``
 the routed lane of r08, written by ``make runs/LEVEL_place.png`` and

@@ -6,15 +6,15 @@ csi_engine,core_area_um2,59993.4
 csi_engine,die_area_um2,61077.9
 csi_engine,excepted_endpoints,2268
 csi_engine,exceptions,10
-csi_engine,hold_slack_ns,0.004034
+csi_engine,hold_slack_ns,0.003403
 csi_engine,max_delays_ns,0.9
 csi_engine,period_ns,0.9042
-csi_engine,power_mw,92.4353
+csi_engine,power_mw,92.4349
 csi_engine,report_lane_cycles,25660
 csi_engine,setup_slack_ns,0.003121
 csi_engine,synth_cells,81443
 csi_engine,timed_endpoints,50082
-csi_engine,wire_length_um,623232
+csi_engine,wire_length_um,623214
 csi_lane,cell_area_um2,3981.52
 csi_lane,core_area_um2,6240.47
 csi_lane,die_area_um2,6418.82

@@ -8,28 +8,19 @@ interference that is left. It is built as an ASAP7 hard macro at
 1105.92 MHz, `csi_engine`, with its scoring lanes hardened once as
 `csi_lane` and placed `N_LANES` = 2 times, and nine SRAM macros.
 
-![Routed engine, run r21](runs/csi_engine_final.png)
+![Routed engine, run r22](runs/csi_engine_final.png)
 
-**Status: both levels are signed off.** `signoff run --release` gives
-SIGNOFF PASS to `csi_lane` (26 checks, setup +48.8 ps at SS, hold
-+11.8 ps at FF) and to `csi_engine` (29 checks, setup +3.1 ps at SS, hold
-+3.4 ps at FF, in both modes at every corner) on the layouts of r21
-(`runs/r21_engine_eco.rst`). r21 is the eco stage of aeadbe8 run on a
-copy of r20f's build folder: r20f finished r20's build folder (begun
-empty in a fresh clone, then continued by content after each fix of r20)
-through detailed routing with 0 violations, and its eco stage mended
-r19's slew miss with one buffer, but its reroute of 195 nets left 19
-corner spacing violations and 12 DRC markers against held wires, which
-failed r20f's sign-off. aeadbe8 keeps the wires of Vt-swapped cells and
-checks every reroute with the router's own checker; r21 rerouted 13 nets
-in one round with 0 violations, and sign-off's routing, DRC and electrical
-checks pass. No run of the released flow has gone from an empty build
-folder to GDS in one go. Open: the `clk` registers spread over 67.5 ps at
-SS against a 50 ps goal (r21). The own checks on r21's layouts pass
-(scan shift through every chain, reset, layout figures, flat timing in
-both modes at SS and FF, idle power 9.09% and idle lane power 1.23%)
-except that clock spread. The hand-off
-views of r21 pass all 42 checks of the model check.
+**Status: release 1.0; both levels are signed off.** r22, the release
+rehearsal, is one `make -j3 signoff` in a fresh clone with an empty build
+folder (`runs/r22_clean_run.rst`): both levels reached GDS in 4 h 2 min,
+and its sign-off runs give SIGNOFF PASS to `csi_lane` (25 checks, setup
++48.8 ps at SS, hold +11.8 ps at FF) and to `csi_engine` (28
+checks, setup +3.1 ps at SS, hold +3.4 ps at FF, in both modes at every
+corner). r22's netlists and DEF are byte for byte those of r21
+(`runs/r21_engine_eco.rst`), on which `signoff run --release` gives
+SIGNOFF PASS at both levels. The own checks on r22's layouts pass (scan shift through every chain, reset, layout figures, flat timing in both modes at SS and FF, idle power) except the clock spread. Open: the `clk` registers spread
+over 67.5 ps at SS against a 50 ps goal, so `make signoff` ends failed on
+that own check. `make views` (727 s) and the model check (370 s) in r22's clone pass all 42 checks.
 
 RTL freeze: the RTL is frozen at 0adba9c. Its changes each answer a
 report: 24 report-register bits behind `rpt_ready` and 21 whitening issue
@@ -46,44 +37,45 @@ from a report, a review or a failing test, written in its commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup with OCV | 904.2 ps, WNS >= 0 at sign-off | lane +48.8 ps SS, TNS 0 (func and shift); engine func +3.1 ps SS, +152.9 TT, +217.0 FF, shift +188.0 ps SS | lane and engine r21 (`signoff run --release`) |
-| Hold with OCV | >= 0 at every corner | lane +11.8 ps FF (func and shift); engine +3.4 ps FF, +14.5 TT, +26.4 SS, in func and shift, after 57 Vt swaps in the eco stage (-10.6 ps FF on its extraction before them) | lane and engine r21 (`signoff run --release`) |
+| Core clock, setup with OCV | 904.2 ps, WNS >= 0 at sign-off | lane +48.8 ps SS, TNS 0 (func and shift); engine func +3.1 ps SS, +152.9 TT, +217.0 FF, shift +188.0 ps SS | lane and engine r22 (`make signoff`) |
+| Hold with OCV | >= 0 at every corner | lane +11.8 ps FF (func and shift); engine +3.4 ps FF, +14.5 TT, +26.4 SS, in func and shift, after 57 Vt swaps in the eco stage (-10.6 ps FF on its extraction before them) | lane and engine r22 (`make signoff`) |
 | Fabric clock | 2.5 ns | engine hclk paths +679.2 ps at SS (worst of the hclk group) | r12 (sign-off) |
-| Modes | func and 100 MHz shift | both levels timed in both modes by sign-off, figures above | r21 |
-| Port budgets | 410, 450 ps; AHB 1.25 / 1.1 ns | in the SDC; sign-off's port skew 17.4 ps in the engine and 15.5 ps in the lane, both within its clocks check | r21 (`signoff run --release`) |
-| DRC, LVS, antenna | clean | lane 0 DRC, LVS pass; engine 0 judged DRC markers (the deck ran on 131 of 651 windows; 50,400 markers in 21 rules that stock blocks break too are not judged), LVS pass, sign-off's routing check 0 violations; no antenna rules in the kit. r20f's engine, before the eco fix: 12 DRC markers and 19 routing violations (corner spacing) | lane and engine r21 (`signoff run --release`) |
-| Clock slew | <= 60 ps at TT (ASAP7) | lane 20.5 ps; engine 30.6 ps | lane and engine r21 (`signoff run --release`) |
-| Electrical | Liberty slew and capacitance, a buffer at each port | both levels pass. r19's two pins over 320 ps (both loads of the 123 um `net8629`, 378.8 ps at SS) are driven by the eco stage's `eco_limit_0` | lane and engine r21 (`signoff run --release`) |
-| Outline, starting utilization | about 1.5:1 at 54% | engine 299.86 x 200.07 um core at 54.0%; lane 104.11 x 59.94 um at 60.0% | `scripts/layout_figures.py`, r21 |
-| Layers | signals M1 to M7, power M8 and M9 | engine signals M2 to M7 (no wire on M8 or M9), power grid up to M9; lane signals M2 to M5, supply pins M6 | r21 (sign-off) |
-| Static IR drop | 3% (engine 2.5%, lane 0.5%) | engine 1.72% (12.07 mV); lane 0.30% (2.09 mV) | lane and engine r21 (`signoff run --release`) |
-| Power | | engine 92.43 mW on the workload, typical, of which 84.34 mW in the lanes (from the lane's run) and the SRAMs (estimates); lane 13.70 mW | lane and engine r21 (`signoff run --release`) |
-| SLVT share | <= 35% of cells over all levels | 28.4% (41,153 of 144,938 cells, routed engine and lanes) | `scripts/layout_figures.py`, r21 |
-| Idle lane power | <= 12% of its full load | 1.23% of a full load of 13.678 mW at TT (routed lane) | `scripts/idle_power.py`, r21 |
-| Idle power | <= 12% of full load | 9.09% (4.727 of 52.003 mW) on the routed engine and lanes with their SPEF; full load 81.00 mW at TT and 77.79 mW at SS with the SRAMs at the specification's estimates | `scripts/idle_power.py`, r21 |
-| Flops behind clock gates | >= 92% | 96.9% (18,764 of 19,359, routed engine and lanes) | `scripts/layout_figures.py`, r21 |
-| Scan chains | every chain shifts | lane 2 chains (1,871 and 1,870 flops) and engine 8 chains pass on the routed netlists (`final.v`); engine chains 0 to 5 are 2,734 flops long, 6 2,728, 7 (`hclk`) 227 | `scripts/scan_shift.py`, r21 |
-| Flat timing | both levels' routed netlists and SPEF, SS and FF, both modes | all four sessions pass: func setup +3.1 ps SS, hold +3.1 ps FF, across the lane pins setup +67.8 ps SS and hold +13.9 ps FF; shift setup +188.0 ps SS, hold +3.4 ps FF (scan_en left free, so its own paths are not timed) | `scripts/flat_sta.sh`, r21 |
-| Clock spread | `clk` registers within 50 ps at SS (closure goal) | lane 28.5 ps; engine 67.5 ps at SS (703.2 to 770.6 ps), 74.3 TT, 76.9 FF: fails; clock pin slew 47.5 ps at TT | `scripts/clock_figures.sh`, r21 |
-| Reset to known outputs | no unknown control output | pass on the synthesized netlists | `scripts/xcheck.sh`, r21 |
-| Gate-level bench | the bench on synthesized and routed netlists | engine 20 of 20 runs pass; lane 8 of 8 | r21 (`signoff run --release`) |
-| Equivalence | routed netlist equal to the synthesized one and to the RTL | lane passes; engine passes against the synthesized netlist and against the RTL (2 of 37,259 compare points rest on 20,000 random cycles, not on a proof) | r21 (`signoff run --release`) |
-| Crossings | every clk/hclk crossing listed and of a known scheme | engine 9 of 9 items pass | r21 (`signoff run --release`) |
-| Cells | 133,000 over all levels (planned size corrected after the first synthesis) | 122,947 over all levels (engine 75,163 and two lanes of 23,892, buffers and ties aside); engine 90,678 placed cells | r21 (`signoff run --release`) |
-| Engine cell ceiling (locked) | 164,000, synthesis at most 246,000 | 75,163 routed, 81,443 synthesized: passes sign-off's size check | r21 (`signoff run --release`) |
-| Lane cell ceiling (locked) | 51,000, synthesis at most 76,500 | 25,265 synthesized, 23,892 routed: passes sign-off's size check | r21 (`signoff run --release`) |
-| Area | | engine die 61,078 um2 (goal at most 61,600), cells 13,012 um2 and macros 20,602 um2 (56.4%); lane die 6,419 um2, cells 3,982 um2 (64.2%) | r21 (`signoff run --release`) |
-| Throughput | report_cycles x lanes <= 28,800 | 12,830 x 2 = 25,660 | r21 (sign-off bench) |
-| Coverage | 90% of lines and branches | lane 99.8% and 99.0%; engine 99.3% and 97.6% | r21 (`signoff run --release`) |
-| Mutants | 85% and 70% | lane 100%, control 95%; engine 96.7% (29 of 30), control 100% | r21 (`signoff run --release`) |
+| Modes | func and 100 MHz shift | both levels timed in both modes by sign-off, figures above | r22 |
+| Port budgets | 410, 450 ps; AHB 1.25 / 1.1 ns | in the SDC; sign-off's port skew 17.4 ps in the engine and 15.5 ps in the lane, both within its clocks check | r22 (`make signoff`) |
+| DRC, LVS, antenna | clean | lane 0 DRC, LVS pass; engine 0 judged DRC markers (the deck ran on 131 of 651 windows; 50,400 markers in 21 rules that stock blocks break too are not judged), LVS pass, sign-off's routing check 0 violations; no antenna rules in the kit. r20f's engine, before the eco fix: 12 DRC markers and 19 routing violations (corner spacing) | lane and engine r22 (`make signoff`) |
+| Clock slew | <= 60 ps at TT (ASAP7) | lane 20.5 ps; engine 30.6 ps | lane and engine r22 (`make signoff`) |
+| Electrical | Liberty slew and capacitance, a buffer at each port | both levels pass. r19's two pins over 320 ps (both loads of the 123 um `net8629`, 378.8 ps at SS) are driven by the eco stage's `eco_limit_0` | lane and engine r22 (`make signoff`) |
+| Outline, starting utilization | about 1.5:1 at 54% | engine 299.86 x 200.07 um core at 54.0%; lane 104.11 x 59.94 um at 60.0% | `scripts/layout_figures.py`, r22 |
+| Layers | signals M1 to M7, power M8 and M9 | engine signals M2 to M7 (no wire on M8 or M9), power grid up to M9; lane signals M2 to M5, supply pins M6 | r22 (sign-off) |
+| Static IR drop | 3% (engine 2.5%, lane 0.5%) | engine 1.72% (12.07 mV); lane 0.30% (2.09 mV) | lane and engine r22 (`make signoff`) |
+| Power | | engine 92.43 mW on the workload, typical, of which 84.34 mW in the lanes (from the lane's run) and the SRAMs (estimates); lane 13.70 mW | lane and engine r22 (`make signoff`) |
+| SLVT share | <= 35% of cells over all levels | 28.4% (41,153 of 144,938 cells, routed engine and lanes) | `scripts/layout_figures.py`, r22 |
+| Idle lane power | <= 12% of its full load | 1.23% of a full load of 13.678 mW at TT (routed lane) | `scripts/idle_power.py`, r22 |
+| Idle power | <= 12% of full load | 9.09% (4.727 of 52.003 mW) on the routed engine and lanes with their SPEF; full load 81.00 mW at TT and 77.79 mW at SS with the SRAMs at the specification's estimates | `scripts/idle_power.py`, r22 |
+| Flops behind clock gates | >= 92% | 96.9% (18,764 of 19,359, routed engine and lanes) | `scripts/layout_figures.py`, r22 |
+| Scan chains | every chain shifts | lane 2 chains (1,871 and 1,870 flops) and engine 8 chains pass on the routed netlists (`final.v`); engine chains 0 to 5 are 2,734 flops long, 6 2,728, 7 (`hclk`) 227 | `scripts/scan_shift.py`, r22 |
+| Flat timing | both levels' routed netlists and SPEF, SS and FF, both modes | all four sessions pass: func setup +3.1 ps SS, hold +3.1 ps FF, across the lane pins setup +67.8 ps SS and hold +13.9 ps FF; shift setup +188.0 ps SS, hold +3.4 ps FF (scan_en left free, so its own paths are not timed) | `scripts/flat_sta.sh`, r22 |
+| Clock spread | `clk` registers within 50 ps at SS (closure goal) | lane 28.5 ps; engine 67.5 ps at SS (703.2 to 770.6 ps), 74.3 TT, 76.9 FF: fails; clock pin slew 47.5 ps at TT | `scripts/clock_figures.sh`, r22 |
+| Reset to known outputs | no unknown control output | pass on the synthesized netlists | `scripts/xcheck.sh`, r22 |
+| Gate-level bench | the bench on synthesized and routed netlists | engine 20 of 20 runs pass; lane 8 of 8 | r22 (`make signoff`) |
+| Equivalence | routed netlist equal to the synthesized one and to the RTL | lane passes; engine passes against the synthesized netlist and against the RTL (2 of 37,259 compare points rest on 20,000 random cycles, not on a proof) | r22 (`make signoff`) |
+| Crossings | every clk/hclk crossing listed and of a known scheme | engine 9 of 9 items pass | r22 (`make signoff`) |
+| Cells | 133,000 over all levels (planned size corrected after the first synthesis) | 122,947 over all levels (engine 75,163 and two lanes of 23,892, buffers and ties aside); engine 90,678 placed cells | r22 (`make signoff`) |
+| Engine cell ceiling (locked) | 164,000, synthesis at most 246,000 | 75,163 routed, 81,443 synthesized: passes sign-off's size check | r22 (`make signoff`) |
+| Lane cell ceiling (locked) | 51,000, synthesis at most 76,500 | 25,265 synthesized, 23,892 routed: passes sign-off's size check | r22 (`make signoff`) |
+| Area | | engine die 61,078 um2 (goal at most 61,600), cells 13,012 um2 and macros 20,602 um2 (56.4%); lane die 6,419 um2, cells 3,982 um2 (64.2%) | r22 (`make signoff`) |
+| Throughput | report_cycles x lanes <= 28,800 | 12,830 x 2 = 25,660 | r22 (sign-off bench) |
+| Coverage | 90% of lines and branches | lane 99.8% and 99.0%; engine 99.3% and 97.6% | r22 (`make signoff`) |
+| Mutants | 85% and 70% | lane 100%, control 95%; engine 96.7% (29 of 30), control 100% | r22 (`make signoff`) |
 
-Sign-off verdicts (r21, `signoff run --release` in the run's clone at
-aeadbe8): `csi_lane` SIGNOFF PASS, 26 checks pass, 8 do not apply;
-`csi_engine` SIGNOFF PASS, 29 checks pass, 5 do not apply (the lock check
-does not apply in a clone). `runs/signoff.csv` holds the lane's figures
-from r21's `--record` run and the engine's from r20f's `--record` run,
-whose verdict was SIGNOFF FAIL (routing, DRC and the stale slew row); r21
-had no engine `--record` run.
+Sign-off verdicts (r22, `make -j3 signoff`, whose runs use `--record`,
+in the run's clone at d0909a1): `csi_lane` SIGNOFF PASS, 25 checks pass,
+9 do not apply; `csi_engine` SIGNOFF PASS, 28 checks pass, 6 do not
+apply (the lock check does not apply in a clone, and a `--record` run
+does not compare with the record that it writes). Every figure of the
+engine's run equals that of r21's `signoff run --release` (SIGNOFF PASS,
+29 checks) on the same netlist and DEF, but for the RTL simulation's
+time. `runs/signoff.csv` holds r22's figures of both levels.
 
 Runs are described in `runs/`. Open items stand in `signoff/pending`.
 
@@ -113,15 +105,12 @@ the project's sign-off and judges every level.
 
 Builds go to `build/`, which may be a link to a cache folder. Every stage
 saves its database and reruns only when the content of its inputs changes.
-`make ci` builds from an empty `build/`. CI's run of the previous landing
-took 825 s. In r20f the engine's stages that ran took: tree 1,037 s,
-global route 1,603 s, detailed route 7,404 s at 35.7 GB and eco 834 s; in
-r21 the eco stage took 910 s at 14.8 GB. The engine's `signoff run
---release` took 51 min 35 s at 16.8 GB beside other jobs, `make views`
-924 s and the model check 696 s (`runs/r21_engine_eco.rst`). r19, the last
-run from an empty build folder to GDS in one go, took 2 h 25 min with the
-eco stage of that time (`runs/r19_clean_run.rst`). Each stage writes its
-wall time and peak memory to `build/LEVEL/STAGE.time`.
+`make ci` builds from an empty `build/`; CI's run of the previous landing
+took 769 s. In r22, from an empty build folder, both levels reached GDS
+in 4 h 2 min (engine detailed route 8,084 s at 35.4 GB), the engine's
+sign-off run took about 52 min beside the own checks, `make views` 727 s
+and the model check 370 s (`runs/r22_clean_run.rst`). Each stage writes
+its wall time and peak memory to `build/LEVEL/STAGE.time`.
 
 ## Documents
 
