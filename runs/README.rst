@@ -67,6 +67,7 @@ r21    csi_engine  sign-off          +3.1     0          +3.4       0         0 
 r22    csi_lane    sign-off          +48.8    0          +11.8      0         0      3,982 (64%)      ``r22_clean_run.rst``, release rehearsal, fresh clone, empty build folder, SIGNOFF PASS (record)
 r22    csi_engine  global route      +2.7     0          +13.3      0                33,843 (56%)     ``r22_clean_run.rst``, as r19 and r20f
 r22    csi_engine  sign-off          +3.1     0          +3.4       0         0      33,614           ``r22_clean_run.rst``, same netlist and DEF as r21, SIGNOFF PASS (record), make signoff failed on the clock spread own check
+r23    csi_engine  sign-off          +3.1     0          +5.1       0         0      33,614           ``r23_clock_trim.rst``, eco clock trim on r21's routed engine, clk spread 43.4 ps SS; --release failed levels, record (no lane run in clone), then passed under --only
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening

@@ -22,6 +22,18 @@ SIGNOFF PASS at both levels. The own checks on r22's layouts pass (scan shift th
 over 67.5 ps at SS against a 50 ps goal, so `make signoff` ends failed on
 that own check. `make views` (727 s) and the model check (370 s) in r22's clone pass all 42 checks.
 
+After release 1.0, the eco stage trims the `clk` register spread by Vt
+swaps of clock cells (043ffa8). r23 ran that eco stage on a copy of r21's
+routed build folder, whose netlist and DEF r22 reproduced, and took the
+spread from 67.5 to 43.4 ps at SS in 6 swaps, with setup unchanged
+(+3.1 ps) and sign-off hold at FF from +3.4 to +5.1 ps; clock figures,
+flat timing, scan shift, layout figures and the reset check pass on its
+layouts (`runs/r23_clock_trim.rst`). Its engine's `signoff run --release`
+passed 27 checks and failed levels and record only because its clone had
+no lane run yet; with the lane's run, those passed under `--only`, so r23
+has no SIGNOFF PASS of its own. No run from an empty build folder has
+taken the trimmed flow yet.
+
 RTL freeze: the RTL is frozen at 0adba9c. Its changes each answer a
 report: 24 report-register bits behind `rpt_ready` and 21 whitening issue
 registers missed setup in r12, and a review of the last runs found dead
