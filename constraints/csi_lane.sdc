@@ -24,8 +24,11 @@ if {$csi_mode in {func views}} {
 } elseif {$csi_mode eq "shift"} {
     # shift: clock-gate test pins on
     set_case_analysis 1 [get_ports test_mode]
-    # shift: flops take SI
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en stays free in shift, because OpenSTA passes no clock edge
+    # through a clock gate whose SE pin is held at 1, and every flop behind a
+    # gate would go untimed. It is high for the whole mode, so its own paths
+    # have no timing to meet.
+    set_false_path -from [get_ports scan_en]
 }
 
 # Drivers and loads

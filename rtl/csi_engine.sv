@@ -48,6 +48,7 @@ module csi_engine #(
 
   // Resets
   logic core_rst_n;
+  logic core_port_rst_n;
   logic fabric_rst_n;
   logic fabric_sync_n;
 
@@ -56,6 +57,7 @@ module csi_engine #(
     .rst_n(rst_n),
     .test_mode(test_mode),
     .sync_n(),
+    .port_rst_n(core_port_rst_n),
     .domain_rst_n(core_rst_n)
   );
 
@@ -64,6 +66,7 @@ module csi_engine #(
     .rst_n(hresetn),
     .test_mode(test_mode),
     .sync_n(fabric_sync_n),
+    .port_rst_n(),
     .domain_rst_n(fabric_rst_n)
   );
 
@@ -93,6 +96,7 @@ module csi_engine #(
   logic               start_req;
   logic               seq_busy;
   logic               report_done;
+  logic               results_done;
   logic [3:0]         report_id;
   logic [15:0]        drop_count;
   logic [15:0]        discard_count;
@@ -209,6 +213,7 @@ module csi_engine #(
     .g_send(g_send),
     .job_valid(job_valid),
     .job_hyp(job_hyp),
+    .results_done(results_done),
     .report_done(report_done),
     .en_regen(en_regen),
     .en_nest(en_nest),
@@ -226,6 +231,7 @@ module csi_engine #(
   csi_engine_chq chq (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_rst_n(core_port_rst_n),
     .ch_valid(ch_valid),
     .ch_first(ch_first),
     .ch_id(ch_id),
@@ -723,6 +729,7 @@ module csi_engine #(
   csi_report #(.N_LANES(N_LANES)) report (
     .clk(clk_report),
     .rst_n(core_rst_n),
+    .port_rst_n(core_port_rst_n),
     .start(start),
     .res_valid(res_valid),
     .res_hyp(res_hyp),
@@ -741,6 +748,7 @@ module csi_engine #(
     .rpt_last(rpt_last),
     .rpt_data(rpt_data),
     .rpt_ready(rpt_ready),
+    .results_done(results_done),
     .report_done(report_done),
     .report_busy(report_busy)
   );

@@ -8,6 +8,7 @@
 module csi_engine_chq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   input  logic        ch_valid,
   input  logic        ch_first,
@@ -90,7 +91,6 @@ module csi_engine_chq (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ch_state <= CH_OFF;
-      ch_ready <= 1'b0;
       ready_before <= 1'b0;
       ch_discard <= 1'b0;
       fill <= '0;
@@ -100,9 +100,6 @@ module csi_engine_chq (
     end else begin
       ch_state <= state_next;
       ready_before <= ch_ready;
-      ch_ready <= (state_next == CH_SEEK || state_next == CH_QUEUE)
-               && fill_next + 3'(ch_ready) < 3'(DEPTH)
-               && queued_next + 9'(ch_ready) < 9'(BEATS);
       ch_discard <= taken && ch_state == CH_SEEK && !lock_beat;
       fill <= fill_next;
       if (start)
@@ -114,6 +111,16 @@ module csi_engine_chq (
       if (pop)
         read_slot <= read_slot + 2'd1;
     end
+  end
+
+  // ch_ready falls one edge ahead of the queue's reset.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      ch_ready <= 1'b0;
+    else
+      ch_ready <= (state_next == CH_SEEK || state_next == CH_QUEUE)
+               && fill_next + 3'(ch_ready) < 3'(DEPTH)
+               && queued_next + 9'(ch_ready) < 9'(BEATS);
   end
 
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@ module csi_engine_reset #(
   input  logic rst_n,
   input  logic test_mode,
   output logic sync_n,
+  output logic port_rst_n,
   output logic domain_rst_n
 );
 
@@ -29,5 +30,10 @@ module csi_engine_reset #(
   // The tester drives the reset pin directly in test mode.
   assign sync_n = test_mode ? rst_n : pin_sync_n;
   assign domain_rst_n = test_mode ? rst_n : hold[STRETCH-1];
+
+  // Port handshakes take the reset one edge ahead of the domain, so that no
+  // transfer is accepted at the first edge at which the logic behind the
+  // port is in reset.
+  assign port_rst_n = test_mode ? rst_n : pin_sync_n && hold[STRETCH-1];
 
 endmodule

@@ -294,13 +294,26 @@ module csi_regs #(
   end
 
   // Data phase
+  // ahb_hready is low in every wait state of ours, so seeing it high there
+  // means that the bus was reset under a waiting transfer. The wait is then
+  // dropped, and a transfer sampled in that cycle starts its own data phase,
+  // also while hrst_n has not yet followed the pin.
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       ahb_hresp <= 1'b0;
       if (ahb_hready && transfer) begin
         bus_state <= BUS_DECIDE;
         ahb_hreadyout <= 1'b0;
-      end else if (bus_state != BUS_DECIDE || &pin_low_history) begin
+      end else if (ahb_hready || bus_state != BUS_DECIDE || &pin_low_history) begin
+        bus_state <= BUS_IDLE;
+        ahb_hreadyout <= 1'b1;
+      end
+    end else if (ahb_hready) begin
+      ahb_hresp <= 1'b0;
+      if (transfer) begin
+        bus_state <= BUS_DECIDE;
+        ahb_hreadyout <= 1'b0;
+      end else begin
         bus_state <= BUS_IDLE;
         ahb_hreadyout <= 1'b1;
       end
@@ -335,13 +348,8 @@ module csi_regs #(
 
         default: begin
           ahb_hresp <= 1'b0;
-          if (ahb_hready && transfer) begin
-            bus_state <= BUS_DECIDE;
-            ahb_hreadyout <= 1'b0;
-          end else begin
-            bus_state <= BUS_IDLE;
-            ahb_hreadyout <= 1'b1;
-          end
+          bus_state <= BUS_IDLE;
+          ahb_hreadyout <= 1'b1;
         end
       endcase
     end

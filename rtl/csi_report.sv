@@ -7,6 +7,7 @@ module csi_report #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  port_rst_n,
     input  logic                  start,
 
     input  logic [N_LANES-1:0]    res_valid,
@@ -30,6 +31,7 @@ module csi_report #(
     output logic [63:0]           rpt_data,
     input  logic                  rpt_ready,
 
+    output logic                  results_done,
     output logic                  report_done,
     output logic                  report_busy
 );
@@ -164,6 +166,7 @@ module csi_report #(
     );
 
     // phases
+    assign results_done = state == ACCUM && sums_done;
     assign scan_idle = read_done && tag_valid == 3'd0 && candidate_left == 3'd0 && !compare_valid;
 
     always_ff @(posedge clk) begin
@@ -472,8 +475,10 @@ module csi_report #(
         end
     end
 
+    // The buffer's control takes the port reset, one edge ahead of the
+    // unit's, so that no beat can be taken from a unit in reset.
     always_ff @(posedge clk) begin
-        if (!rst_n || start) begin
+        if (!port_rst_n || start) begin
             entry0_last <= 1'b0;
             entry1_last <= 1'b0;
             write_entry <= 1'b0;
@@ -491,7 +496,7 @@ module csi_report #(
 
     // occupancy, rpt_valid with one beat or more and buffer_full with two
     always_ff @(posedge clk) begin
-        if (!rst_n || start) begin
+        if (!port_rst_n || start) begin
             rpt_valid <= 1'b0;
             buffer_full <= 1'b0;
             read_entry <= 1'b0;

@@ -54,6 +54,7 @@ module csi_seq #(
   output logic [N_LANES-1:0]   job_valid,
   output logic [5*N_LANES-1:0] job_hyp,
 
+  input  logic                 results_done,
   input  logic                 report_done,
 
   output logic                 en_regen,
@@ -91,6 +92,7 @@ module csi_seq #(
   logic [12:0] re_count;
   logic        accept;
   logic        drop;
+  logic        counting;
 
   logic [2:0]  lane_total;
   logic [1:0]  lane_rank [N_LANES];
@@ -217,17 +219,23 @@ module csi_seq #(
   assign in_data = re_data;
 
   // Error counters
+  // They stop once the report unit has summed its last result, because it
+  // sends them in beat 3 and the fabric copies them at report_done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      counting <= 1'b0;
       drop_count <= '0;
       discard_count <= '0;
     end else if (seq_state == SEQ_IDLE && start_req) begin
+      counting <= 1'b1;
       drop_count <= '0;
       discard_count <= '0;
     end else begin
-      if (drop && drop_count != 16'hFFFF)
+      if (results_done)
+        counting <= 1'b0;
+      if (counting && drop && drop_count != 16'hFFFF)
         drop_count <= drop_count + 16'd1;
-      if (ch_discard && discard_count != 16'hFFFF)
+      if (counting && ch_discard && discard_count != 16'hFFFF)
         discard_count <= discard_count + 16'd1;
     end
   end

@@ -105,16 +105,6 @@ set ::clock_tree_built 1
 source constraints/csi_engine_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
-# which leaves every register behind a gate unclocked in shift mode, the
-# lanes among them. There scan_en is left free, so the function paths are
-# timed at the shift period as well, which only adds checks. scan_en
-# itself stays at 1 for the whole mode, so paths from it are not timed.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
-    note "shift: scan_en left free, so that clocks pass the clock gates, and paths from it not timed"
-}
 sta::set_analysis_type_cmd on_chip_variation
 read_all_parasitics $lanes
 
