@@ -24,11 +24,11 @@ if {$csi_mode in {func views}} {
 } elseif {$csi_mode eq "shift"} {
     # shift: clock-gate test pins on
     set_case_analysis 1 [get_ports test_mode]
-    # scan_en stays free in shift, because OpenSTA passes no clock edge
-    # through a clock gate whose SE pin is held at 1, and every flop behind a
-    # gate would go untimed. It is high for the whole mode, so its own paths
-    # have no timing to meet.
-    set_false_path -from [get_ports scan_en]
+    # shift: scan flops take SI
+    # The value goes on the scan flops' SE pins and not on scan_en, because
+    # OpenSTA passes no rising clock edge through a clock gate whose SE pin
+    # is held at 1, which would leave every flop behind a gate untimed.
+    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 }
 
 # Drivers and loads
