@@ -138,7 +138,7 @@ stalls          basic, twice                     First report with ``rpt_ready``
                                                  between foreign transfers and IDLE cycles, and
                                                  ``ram_score`` read back to back with IDLE and
                                                  foreign transfers mixed in.
-core_reset      basic, five reports              ``rst_n`` pulsed in the neighbor phase (RE beat
+core_reset      basic, eight reports             ``rst_n`` pulsed in the neighbor phase (RE beat
                                                  2,000), after serving beat 150 (in the middle of
                                                  RB 37), in the scoring phase (once every RE has
                                                  been sent and serving beat 200 has been taken)
@@ -148,7 +148,15 @@ core_reset      basic, five reports              ``rst_n`` pulsed in the neighbo
                                                  streams keep offering beats. In the first cycle
                                                  after each reset a CELL write and read and a
                                                  marked RE and serving beat are sent, and the
-                                                 engine must stay idle. Then a full report,
+                                                 engine must stay idle. Then ``rst_n`` falls 100 to
+                                                 800 ps ahead of a ``clk`` edge, three times with
+                                                 report beat 0 waiting (``rpt_ready`` low) and
+                                                 eight times with the RE stream locked and
+                                                 ``ch_ready`` high while no serving beat is
+                                                 offered. Sampled just after each edge,
+                                                 ``ch_ready`` and ``rpt_valid`` must be low from
+                                                 the third edge on, through the reset and until the
+                                                 next START. Then a full report,
                                                  ``ram_smp0`` and ``ram_score``. Last, four debug
                                                  reads are each met by a core reset and must end
                                                  with ERROR or the right word, leaving DBG_STALE
@@ -161,7 +169,17 @@ fabric_reset    two_port, two reports            ``hresetn`` pulsed while the la
                                                  with the configuration it captured, and so must
                                                  ``ram_nest1``. Then ``hresetn`` is pulsed while
                                                  idle with a CELL write and read in the first
-                                                 cycle, and a second report follows.
+                                                 cycle. Next, 32 pulses of two ``hclk`` edges,
+                                                 released on an edge, each cut a waiting DBG_DATA0
+                                                 read 0 to 4 cycles into its wait states, at eight
+                                                 points within the cycle, with the bus and
+                                                 ``ahb_hready`` reset as well. A CELL write follows
+                                                 in the first cycle after the release, or in the
+                                                 second behind an IDLE transfer. The write must end
+                                                 with OKAY no earlier than the fifth edge after the
+                                                 release, CELL must read back its value and every
+                                                 IDLE transfer must complete at once. A second
+                                                 report follows.
 errors          basic                            Unmapped offsets, writes to read-only registers,
                                                  byte, halfword and misaligned transfers. START
                                                  refused for CELL_ID 504 and 511, MOD 3, three
@@ -174,9 +192,14 @@ errors          basic                            Unmapped offsets, writes to rea
                                                  SAMPLE and DBG_ADDR differ only in address bit 5.
                                                  37 unmarked REs and a six-beat serving stream
                                                  with the wrong ``ch_id`` ahead of the report,
-                                                 counted in beat 3 and the registers. A debug read
-                                                 with ``clk`` stopped, DBG_STALE, and fresh data
-                                                 only once ``clk`` runs again.
+                                                 counted in beat 3 and the registers. A report
+                                                 whose RE stream goes on past beat 5,199, one beat
+                                                 per cycle, until BUSY clears. REs count in DROPPED
+                                                 until the report's last result, so the model
+                                                 cannot give the figure, and DROPPED, DISCARDED and
+                                                 CLAMPS are compared with beats 3 and 0 as taken. A
+                                                 debug read with ``clk`` stopped, DBG_STALE, and
+                                                 fresh data only once ``clk`` runs again.
 crs_samples     crs_samples                      Sample REs on neighbor CRS positions of both
                                                  ports. Report, the sample SRAMs and the
                                                  covariance SRAMs.
@@ -485,13 +508,15 @@ What is not checked
 ===================
 
 * Scan: ``test_mode``, ``scan_en`` and ``scan_in`` are held low and
-  ``scan_out`` is not looked at. The chains are not stitched yet, and no
-  shift simulation exists yet.
+  ``scan_out`` is not looked at. The synthesized netlists have no chains
+  yet, which the scan shift simulation covers on the routed ones.
 * Lane counts other than the default of two.
 * RE beats after beat 5,199 of a report, and serving beats beyond the 400 of
-  a report.
+  a report. The engine testbench sends the former in ``errors``.
 * Power: the one-lane run shows the function of a masked lane, not that its
   clock is gated or its inputs isolated.
 * The debug window is compared after a report only. Reads of words beyond
   the ones a report writes are not made.
-* A fabric reset during a waiting debug read, and both resets at once.
+* A fabric reset during a waiting debug read, and both resets at once. The
+  engine testbench runs the former in ``fabric_reset``, in two-state
+  simulation.

@@ -8,6 +8,7 @@ module csi_engine_tb;
   localparam int MAX_REGS = 64;
   localparam int ARM_CYCLES = 48;
   localparam int DEBUG_TIMEOUT_HCLK = 16;
+  localparam real SETTLE_NS = 0.02;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -586,6 +587,9 @@ module csi_engine_tb;
   logic [64:0] rpt_held = '0;
   int rpt_mode = 0;
   int report_mismatches = 0;
+  logic [63:0] taken_beats [0:3];
+  bit counts_from_registers = 1'b0;
+  bit ports_quiet = 1'b0;
 
   always @(negedge clk) begin
     case (rpt_mode)
@@ -619,6 +623,9 @@ module csi_engine_tb;
     end
     if (!armed && rst_n && since_reset > 4 && ch_ready)
       mismatch("ch_ready high while the engine is not running a report");
+    if (ports_quiet && (ch_ready || rpt_valid))
+      mismatch($sformatf("ch_ready %b rpt_valid %b after a core reset, before the next START", ch_ready,
+                         rpt_valid));
 
     // serving channel handshake
     ch_taken = (ch_valid && ch_ready) ? 1 : 0;
@@ -639,7 +646,12 @@ module csi_engine_tb;
         mismatch($sformatf("report beat %h taken when no report was due", rpt_data));
         report_mismatches++;
       end else begin
-        if (rpt_data !== expect_beats[rpt_beat]) begin
+        // Beat 3 counts are compared with the registers instead when the run
+        // sends beats that the model does not count.
+        logic [63:0] compared;
+        compared = (counts_from_registers && rpt_beat == 3) ? {32'hFFFF_FFFF, 32'h0} : '1;
+        taken_beats[rpt_beat] = rpt_data;
+        if ((rpt_data & compared) !== (expect_beats[rpt_beat] & compared)) begin
           mismatch($sformatf("report beat %0d: got %h, expected %h", rpt_beat, rpt_data,
                              expect_beats[rpt_beat]));
           report_mismatches++;
@@ -673,6 +685,8 @@ module csi_engine_tb;
   int ch_gap_percent = 0;
   int re_unmarked = 0;
   int ch_wrong = 0;
+  bit re_trailing = 1'b0;
+  int re_trailing_sent = 0;
 
   task automatic send_re();
     re_done = 1'b0;
@@ -703,6 +717,17 @@ module csi_engine_tb;
       last_re_cycle = cycle + 1;
       @(negedge clk);
       re_sent = i + 1;
+    end
+
+    // the front end goes on with the next subframes
+    re_trailing_sent = 0;
+    while (re_trailing && !abort_streams) begin
+      re_valid <= 1'b1;
+      re_first <= ($urandom % 16 == 0);
+      re_id <= 4'($urandom);
+      re_data <= {$urandom, $urandom, $urandom};
+      @(negedge clk);
+      re_trailing_sent++;
     end
 
     re_valid <= 1'b0;
@@ -1060,8 +1085,58 @@ module csi_engine_tb;
       mismatch($sformatf("STATUS 0x%08h after the core reset ended, expected idle", status));
   endtask
 
+  // Drops rst_n lead_ns ahead of a rising clk edge (edge 1), with nothing
+  // else changing, and samples the stream ports just after every edge.
+  // They may still be high after edges 1 and 2 and must be low from edge 3.
+  task automatic core_reset_ahead_of_edge(real lead_ns, bit report_waiting);
+    logic [31:0] status;
+    bit got_error;
+    int low_cycles = 24;
+
+    @(posedge clk);
+    #(SETTLE_NS);
+    if (report_waiting && !(rpt_valid && !rpt_ready))
+      mismatch($sformatf("no report beat waiting ahead of the core reset: rpt_valid %b rpt_ready %b", rpt_valid,
+                         rpt_ready));
+    if (!report_waiting && !(ch_ready && !ch_valid))
+      mismatch($sformatf("serving port not open ahead of the core reset: ch_ready %b ch_valid %b", ch_ready,
+                         ch_valid));
+    #(period_ns - SETTLE_NS - lead_ns);
+    rst_n = 1'b0;
+    armed = 1'b0;
+    expect_report = 1'b0;
+    rpt_beat = 0;
+
+    for (int edge_count = 1; edge_count <= low_cycles + 8; edge_count++) begin
+      @(posedge clk);
+      #(SETTLE_NS);
+      if (edge_count >= 3 && (ch_ready || rpt_valid))
+        mismatch($sformatf("ch_ready %b rpt_valid %b after clk edge %0d, rst_n fell %0.0f ps ahead of edge 1",
+                           ch_ready, rpt_valid, edge_count, lead_ns * 1000.0));
+      if (edge_count == low_cycles) begin
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    end
+
+    // quiet until the next START
+    ports_quiet = 1'b1;
+    rpt_mode = 0;
+    abort_streams = 1'b1;
+    while (!(re_done && ch_done))
+      @(posedge clk);
+    abort_streams = 1'b0;
+    wait_hclk(20);
+    ahb_read(REG_STATUS, OKAY, status, got_error);
+    if (status[1:0] != 2'b00)
+      mismatch($sformatf("STATUS 0x%08h after the core reset ended, expected idle", status));
+    ports_quiet = 1'b0;
+  endtask
+
   task automatic test_core_reset();
     string name = "basic";
+    real report_leads [3] = '{0.1, 0.45, 0.8};
+    real port_leads [8] = '{0.1, 0.2, 0.3, 0.4, 0.5, 0.6, 0.7, 0.8};
     void'($value$plusargs("case=%s", name));
     load_case(name);
     configure();
@@ -1138,6 +1213,51 @@ module csi_engine_tb;
     rpt_mode = 0;
     check_status_after_report(0);
 
+    // reset edge against the clk edge, report beat waiting
+    phase = "core reset edge, report beat waiting";
+    foreach (report_leads[i]) begin
+      start_report(OKAY);
+      rpt_mode = 3;
+      set_expected_report(0, 0);
+      expect_report = 1'b1;
+      wait_clk(ARM_CYCLES);
+      fork
+        send_re();
+        send_ch();
+      join_none
+      for (int waited = 0; !rpt_valid; waited++) begin
+        if (waited == 60000) begin
+          mismatch("no report beat after 60000 cycles");
+          finish_bench();
+        end
+        @(posedge clk);
+      end
+      wait_clk(3);
+      core_reset_ahead_of_edge(report_leads[i], 1'b1);
+    end
+
+    // reset edge against the clk edge, serving port open
+    phase = "core reset edge, serving port open";
+    foreach (port_leads[i]) begin
+      start_report(OKAY);
+      set_expected_report(0, 0);
+      expect_report = 1'b1;
+      wait_clk(ARM_CYCLES);
+      fork
+        send_re();
+      join_none
+      for (int waited = 0; !(ch_ready && re_sent > 0); waited++) begin
+        if (waited == 200) begin
+          mismatch($sformatf("ch_ready still low %0d cycles after RE beat 0", waited));
+          break;
+        end
+        @(posedge clk);
+      end
+      wait_clk(4);
+      core_reset_ahead_of_edge(port_leads[i], 1'b0);
+    end
+    check_status_after_report(0);
+
     // a clean report afterwards
     phase = "report after core resets";
     full_report(9'h104);
@@ -1169,6 +1289,65 @@ module csi_engine_tb;
         mismatch($sformatf("STATUS 0x%08h after a debug read met a core reset", status));
       ahb_check(REG_DBG_DATA0, smp0_mem[17 + delay][31:0], '1, "debug read after the core reset");
     end
+  endtask
+
+  // A DBG_DATA0 read is cut by a fabric reset wait_cycles wait states in,
+  // and a CELL write follows after idle_cycles IDLE transfers, from the first
+  // cycle after hresetn rises. The interconnect is reset with the bus, so
+  // ahb_hready stays high until the first address phase after the release.
+  int stretch_waits_min = 1000;
+  int stretch_waits_max = 0;
+
+  task automatic fabric_reset_in_debug_read(int wait_cycles, real fraction, int idle_cycles, logic [31:0] value);
+    int write_slot;
+    int waits;
+    int response_edge;
+
+    // debug read up to its wait state
+    @(negedge hclk);
+    data_owner = KIND_NONE;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= REG_DBG_DATA0;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'd2;
+    @(posedge hclk);
+    @(negedge hclk);
+    data_owner = KIND_XFER;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    for (int i = 0; i <= wait_cycles; i++) begin
+      @(posedge hclk);
+      if (ahb_hreadyout)
+        mismatch($sformatf("debug read ended after %0d wait states, ahead of the fabric reset", i));
+    end
+
+    // hresetn low for two hclk edges, released just after the second
+    #(fraction * hclk_period_ns);
+    hresetn = 1'b0;
+    data_owner = KIND_NONE;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    wait_hclk(2);
+    #(SETTLE_NS);
+    hresetn = 1'b1;
+
+    ahb_ops.delete();
+    op_idle(idle_cycles);
+    write_slot = ahb_ops.size();
+    op_write(REG_CELL, value, OKAY, "CELL write in the reset stretch");
+    op_idle(2);
+    op_read(REG_CELL, OKAY, 1'b1, value, '1, "CELL read back after the stretch");
+    ahb_run();
+    // The four-cycle stretch holds the write, so its response cannot come
+    // before the fifth hclk edge after the one that released hresetn.
+    waits = ahb_ops[write_slot].waits;
+    response_edge = idle_cycles + waits + 2;
+    if (response_edge < 5)
+      mismatch($sformatf("CELL write in cycle %0d after hresetn rose ended at edge %0d after the release (%0d waits)",
+                         idle_cycles + 1, response_edge, waits));
+    stretch_waits_min = (waits < stretch_waits_min) ? waits : stretch_waits_min;
+    stretch_waits_max = (waits > stretch_waits_max) ? waits : stretch_waits_max;
   endtask
 
   task automatic test_fabric_reset();
@@ -1239,6 +1418,18 @@ module csi_engine_tb;
     op_read(REG_CELL, OKAY, 1'b1, cfg_cell, '1, "CELL read back");
     op_read(REG_SCALE, OKAY, 1'b1, SCALE_DEFAULT, '1, "SCALE default");
     ahb_run();
+
+    // fabric reset under a waiting debug read
+    // Every try writes CELL with a value of its own, because each reset
+    // returns CELL to 0x00040000.
+    phase = "fabric reset under a debug read";
+    for (int try_index = 0; try_index < 32; try_index++) begin
+      fabric_reset_in_debug_read(try_index % 5, (real'(try_index % 8) + 0.5) / 8.0, (try_index / 8) % 2,
+                                 32'h0A15_0100 + 32'(try_index));
+      wait_hclk(8);
+    end
+    $display("32 fabric resets under a debug read: the CELL write behind them took %0d to %0d wait states",
+             stretch_waits_min, stretch_waits_max);
 
     phase = "report after fabric reset while idle";
     reports_register = -1;
@@ -1354,6 +1545,43 @@ module csi_engine_tb;
     check_counters(re_unmarked, ch_wrong);
     re_unmarked = 0;
     ch_wrong = 0;
+
+    // RE beats go on past beat 5,199 until the engine is idle
+    // Every beat after 5,199 counts as dropped until the core stops counting,
+    // so the model cannot give the figure. Beat 3 must equal the registers.
+    phase = "RE beats past the report";
+    start_report(OKAY);
+    reports_before = reports_seen;
+    set_expected_report(0, 0);
+    expect_report = 1'b1;
+    counts_from_registers = 1'b1;
+    re_trailing = 1'b1;
+    wait_clk(ARM_CYCLES);
+    fork
+      send_re();
+      send_ch();
+    join_none
+    for (int waited = 0; reports_seen == reports_before; waited++) begin
+      if (waited == 60000) begin
+        mismatch($sformatf("no report after %0d cycles: %0d RE beats sent, %0d ch beats taken", waited, re_sent,
+                           ch_sent));
+        finish_bench();
+      end
+      @(posedge clk);
+    end
+    wait_idle(200);
+    re_trailing = 1'b0;
+    while (!(re_done && ch_done))
+      @(posedge clk);
+    counts_from_registers = 1'b0;
+    check_status_after_report(1);
+    ahb_ops.delete();
+    op_read(REG_DROPPED, OKAY, 1'b1, {16'd0, taken_beats[3][15:0]}, '1, "DROPPED against beat 3");
+    op_read(REG_DISCARDED, OKAY, 1'b1, {16'd0, taken_beats[3][31:16]}, '1, "DISCARDED against beat 3");
+    op_read(REG_CLAMPS, OKAY, 1'b1, {16'd0, taken_beats[0][55:40]}, '1, "CLAMPS against beat 0");
+    ahb_run();
+    $display("%0d RE beats after beat 5,199, beat 3 counts %0d dropped and %0d discarded",
+             re_trailing_sent, taken_beats[3][15:0], taken_beats[3][31:16]);
 
     // a debug read with clk stopped times out and leaves DBG_STALE
     phase = "debug read with clk stopped";
