@@ -237,23 +237,17 @@ the lanes and the engine's ``scan_out`` nets.
 Shift mode
 ----------
 
-The shift constraints hold ``scan_en`` at 1, and the value reaches the SE
-pin of every ICG. OpenSTA then disables the ICG's ``CLK`` to ``GCLK`` arc
-that has no condition, which is the rising one, so a flop behind a gate
-sees only the falling clock edge and is not timed. A one-gate netlist shows
-the same in ``sta`` and in ``openroad``. Up to r12 the shift sessions
-therefore found no path across a lane pin (34,835 unconstrained endpoints
-on the placed netlists) and failed on the lane boundary rule. Since r13
-the shift sessions take the case value off ``scan_en`` after sourcing the
-shift constraints, keep ``test_mode`` at 1, and set a false path from
-``scan_en``, which stays at 1 for the whole mode. Clocks then pass the
-gates, and both the scan paths and the function paths are timed at the
-10 ns shift period. The function paths only add checks there, so a shift
-session can fail on them but not hide a scan path. The SE pins, reached
-only from ``scan_en``, are then counted as unconstrained (19,384 of them).
-Without the false path, the first try failed on ``scan_en`` paths into
-``hclk`` registers under the 900 ps crossing bound (-4,633.9 ps), which
-the case value keeps out of the mode.
+A case value of 1 on ``scan_en`` would reach the SE pin of every ICG.
+OpenSTA then disables the ICG's ``CLK`` to ``GCLK`` arc that has no
+condition, which is the rising one, so a flop behind a gate sees only the
+falling clock edge and is not timed. A one-gate netlist shows the same in
+``sta`` and in ``openroad``. The shift constraints therefore hold the SE
+pins of the scan flops at 1 and leave ``scan_en`` free, timed as a tester
+input like ``scan_in``. Clocks then pass the gates, the scan paths are
+timed at the 10 ns shift period, and the function paths into D are timed
+there as well. These only add checks, so a shift session can fail on them
+but not hide a scan path. The same constraints serve sign-off and the flat
+sessions.
 
 The two unconstrained endpoints in func mode are the first stages of the
 reset synchronizers. Outside the flow mode ``rst_n`` and ``hresetn`` have no
@@ -272,7 +266,7 @@ Parasitics          no SPEF for either level                            FAIL, pa
 Link                lane netlist with one ``NAND2x1_ASAP7_75t_R``       FAIL, no model for ``NAND2x1_ASAP7_75t_Q``
                     renamed to ``NAND2x1_ASAP7_75t_Q``
 Slack               the placed netlists above                           FAIL on negative setup and hold slack
-Lane boundary       shift mode, as described above                      FAIL, no path through the lane boundary
+Lane boundary       shift mode with the case value on ``scan_en``       FAIL, no path through the lane boundary
 ==================  ==================================================  ==============================================
 
 The link case and the estimate run were single sessions, started as

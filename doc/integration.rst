@@ -148,17 +148,26 @@ to 16 core cycles inside the macro and the fabric reset to four ``hclk``
 cycles, and every root clock gate is open while the core reset lasts, so
 every flop is reset, the lanes included.
 
-No order is needed between the two clocks or between the two resets. We
+``hclk`` may start first, but the engine must not be accessed until ``clk``
+has run for 16 cycles with ``rst_n`` low. Until then the core reset and the
+running level, which STATUS shows and START is checked against, are
+``clk`` registers with no defined value. STATUS is undefined, and a START may
+complete OKAY and be lost once ``clk`` runs. The 16 cycles cover the pin
+synchronizer and the stretch register (three edges), the flops behind the
+root gates (two more) and the two-flop synchronizers into ``hclk`` (three
+``hclk`` cycles). The two resets may be released in either order. We
 recommend this sequence at power-up:
 
-#. Start ``clk`` and ``hclk`` with both resets low.
+#. Start ``clk`` and ``hclk`` with both resets low, and hold ``rst_n`` low
+   for at least 16 ``clk`` cycles.
 #. Release ``rst_n`` and ``hresetn`` in either order.
 #. Read STATUS until CORE_RESET is clear, then configure and write START.
 
-A START while the core is in reset gets ERROR, so software can also simply
-retry. Note that the crossings count on the nominal ratio of the clocks.
-The 16-cycle core stretch is visible in the fabric for about five ``hclk``
-cycles, so a slower ``hclk`` must be checked against it first.
+After those 16 cycles, a START while the core is in reset gets ERROR, so
+software can also simply retry. Note that the crossings count on the
+nominal ratio of the clocks. The 16-cycle core stretch is visible in the
+fabric for about five ``hclk`` cycles, so a slower ``hclk`` must be checked
+against it first.
 
 A core reset alone aborts the running report. The engine then shows idle,
 accepts a new START and, once armed, discards serving channel beats until
@@ -214,7 +223,8 @@ Streams
 The RE stream has no backpressure. The front end must send the 5,200 beats
 of a report in the order of the specification's stream order table, with
 ``re_first`` and the report number on beat 0. Beats may come in every cycle.
-REs that arrive while the engine is not armed are dropped and counted in
+REs that arrive while the engine is not armed are dropped, and those of a
+report's counting window (Engine interface, Start and busy) are counted in
 DROPPED, so the front end needs no knowledge of the engine's state.
 
 The serving channel source must hold a beat until ``ch_ready`` takes it,
@@ -276,7 +286,10 @@ What is left inside is the period less the budget and the setup
 uncertainty (27 ps on ``clk``, 75 ps on ``hclk``). Every input is driven by
 a ``BUFx4_ASAP7_75t_R`` and every output sees 10 fF, and every cell and
 net carries 5% OCV. ``test_mode`` and ``scan_en`` are static and are held
-at 0 in function and at 1 in shift. ``rst_n`` and ``hresetn`` are bounded
+at 0 in function. In shift ``test_mode`` is held at 1, and ``scan_en`` is
+timed as a tester input while the SE pins of the scan flops are held at 1,
+because a clock gate with its SE pin held at 1 would pass no clock in
+OpenSTA. ``rst_n`` and ``hresetn`` are bounded
 only inside, to 900 ps from the pin to their synchronizers, with no hold
 check. The budgets apply to both instances alike.
 
@@ -422,9 +435,8 @@ views session reads each mode file on the routed engine with its SPEF at
 SS and writes the result with ``write_sdc``. Every port budget then names
 the register it counts from (``-reference_pin``), the one whose clock
 arrival is nearest the mean. These files are for timing the engine's own
-netlist. The shift file holds ``scan_en`` at 1, and OpenSTA passes no
-clock through a gate whose enable is held at 1, so an OpenSTA user must
-free ``scan_en`` as ``scripts/flat_sta.tcl`` does.
+netlist. The shift file holds the SE pin of every scan flop at 1 and leaves
+``scan_en`` free, so that clocks pass the clock gates in OpenSTA as well.
 
 Liberty models
 --------------

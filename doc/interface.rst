@@ -65,8 +65,10 @@ Offset   Name          Type  Fields
                              subcarrier k within the RB
 0x014    SCALE         RW    [3:0] COV_SHIFT, [31:16] DIAG_LOAD
 0x018    LANES         RW    [3:0] LANE_MASK
-0x020    DROPPED       RO    [15:0] REs dropped in the last report
-0x024    DISCARDED     RO    [15:0] serving channel beats discarded
+0x020    DROPPED       RO    [15:0] REs dropped in the last report,
+                             saturates at 65,535
+0x024    DISCARDED     RO    [15:0] serving channel beats discarded,
+                             saturates at 65,535
 0x028    CLAMPS        RO    [15:0] pivot clamps in the last report
 0x030    DBG_ADDR      RW    [7:0] WORD, [11:8] SRAM
 0x040    DBG_DATA0     RO    bits [31:0] of the SRAM word
@@ -90,11 +92,13 @@ and DBG_DATA3.
 AHB-Lite behaviour
 ==================
 
-Every transfer to the engine takes exactly one wait state, in which the
-stored address phase is decoded. A transfer is sampled when ``ahb_hsel``,
+Every transfer to the engine takes one wait state, in which the stored
+address phase is decoded. A transfer is sampled when ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` are high, and its data phase then
-shows ``ahb_hreadyout`` low for one cycle and ends with OKAY in the next, or
-with the two-cycle ERROR response. IDLE and BUSY transfers, and cycles in
+shows ``ahb_hreadyout`` low for one cycle and ends with OKAY in the next.
+An ERROR follows the wait state, so ``ahb_hreadyout`` is low for two
+cycles, the second with ``ahb_hresp`` high, and the transfer ends in the
+third with both high. IDLE and BUSY transfers, and cycles in
 which the engine is not selected, complete with no wait state and OKAY. Write
 data is taken in the last cycle of the data phase, and read data is formed
 in that cycle, so a read right behind a write returns the new value.
@@ -124,7 +128,8 @@ waiting read of DBG_DATA0 to 3       the core enters reset, or the word has not
                                      arrived after 16 ``hclk`` cycles
 ===================================  ==========================================
 
-The configuration is invalid if CELL_ID is above 503, MOD is 3, the four
+SUBFRAME is 0 to 9, and other values are not allowed. The configuration
+is invalid if CELL_ID is above 503, MOD is 3, the four
 samples name more than two distinct symbols, a sample symbol is above 13, a
 sample subcarrier is above 11, or LANE_MASK is zero or has a bit set at
 ``N_LANES`` or above. Any write to CTRL is checked as a start, so a write of 0
@@ -141,6 +146,13 @@ toggle of the report arrives, and also while the core is in reset. The core
 reports a running report from the start event until 16 core cycles after the
 report's last beat has been accepted.
 
+The RE stream is armed at most 10 ``clk`` cycles after the last data-phase
+cycle of START. A ``re_first`` before that is dropped, and the next one is
+taken. DROPPED and beat 3 count the REs dropped from the fifth ``clk`` edge
+after that cycle (the sixth if the start toggle is sampled late) up to the
+report's last result, about 230 ``clk`` cycles before beat 0 is offered.
+REs dropped after that count in no report.
+
 STATUS.REPORTS counts completed reports modulo 256. LAST_ID, DROPPED,
 DISCARDED and CLAMPS are updated together when a report completes, and the
 busy flag clears in the same cycle.
@@ -154,7 +166,9 @@ own SRAM read. SRAM numbers 9 to 15 read as zero. A read that times out
 leaves its request outstanding, and STATUS.DBG_STALE is set until the late
 word has arrived and been discarded, or a core reset has cleared the request.
 While it is set, DBG_DATAn reads get ERROR, so a debug read never completes
-with the word of an earlier read.
+with the word of an earlier read. Words past the used range of an SRAM
+(``ram_nest`` and ``ram_smp`` use 200 words, ``ram_cov`` 100 and
+``ram_score`` 156) read OKAY with undefined data.
 
 Resets
 ======
@@ -186,6 +200,11 @@ Fabric reset alone
 Both resets
    The engine starts idle with every register at its reset value.
 
+Before ``clk`` has run
+   Until ``clk`` has run for 16 cycles with ``rst_n`` low, STATUS is
+   undefined and a START is not refused, so the engine must not be accessed
+   before then, even if ``hclk`` runs (Integration notes, Clocks and resets).
+
 Requests that meet
 ==================
 
@@ -200,6 +219,10 @@ phase
 DBG_ADDR write, then DBG_DATAn read in      the read uses the new address
 the next address phase
 DBG_ADDR write while DBG_STALE is set       OKAY, the late word is discarded
+waiting debug read as the core reset        ERROR, or OKAY with its own word if the word
+arrives                                     crossed first
+core reset in the 16 ``clk`` after the      the report has left, but its status update and
+last report beat is taken                   REPORTS count may be lost
 START completing as the core reset          the busy flag clears while the core reset is seen.
 arrives                                     The start is either lost in the reset or runs, and
                                             BUSY then shows it through the running level
@@ -208,8 +231,8 @@ report completing during a fabric reset     the report ends normally. Its status
                                             reset
 STATUS read in the cycle a report           either the old or the new status is returned,
 completes                                   consistently for all fields of that read
-RE beat before ``re_first``, after beat     dropped and counted in DROPPED
-5,199, or while the engine is idle
+RE beat before ``re_first``, after beat     dropped, and counted in DROPPED if it falls in
+5,199, or while the engine is idle          the counting window (Start and busy)
 ``ch_first`` with a report number other     discarded and counted in DISCARDED, as are unmarked
 than the locked ``re_id``                   beats before the matching one
 covariance write and whitening read in      the write is done and the read is lost, and the
@@ -221,7 +244,8 @@ debug read and a functional SRAM access     cannot meet, because debug reads are
 Report format
 =============
 
-A report is four beats of 64 bits, ``rpt_last`` on beat 3.
+A report is four beats of 64 bits, ``rpt_last`` on beat 3. Bits not listed
+are 0.
 
 ====  ===========  ======================================================
 Beat  Bits         Field

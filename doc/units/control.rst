@@ -29,10 +29,12 @@ flop. The armed sequencer drops beats until one carries ``re_first``, takes
 that beat as beat 0, locks ``re_id`` as the report number and passes exactly
 5,200 beats to ``csi_regen`` on ``in_valid``/``in_data``. These are one
 cycle behind the port register, because the accept decision needs
-``re_first`` from the port register and ``in_valid`` must be a flop. Every
-beat that is not passed on, before beat 0, after beat 5,199 or while the
-engine is idle, adds one to ``drop_count``, which saturates at 65,535 and
-clears at the next start.
+``re_first`` from the port register and ``in_valid`` must be a flop. From
+start on, every beat that is not passed on, before beat 0 or after beat
+5,199, adds one to ``drop_count``. The count stops when the report unit has
+summed its last result (``results_done``) and holds until the next start,
+so beat 3 and the status word carry the same figure. ``discard_count`` runs
+over the same window, and both saturate at 65,535.
 
 Once the RE stream is locked, the serving channel port opens (see below).
 From then on the sequencer only deals jobs and G transfers, and it returns
@@ -99,7 +101,8 @@ After start, ``ch_ready`` stays low until the RE stream is locked. Then the
 port takes beats and discards them (``ch_discard`` to the sequencer's
 counter) until a beat carries ``ch_first`` with ``ch_id`` equal to the
 locked ``re_id``. That beat is beat 0 of the report, and exactly 400 beats
-are queued from it. A core reset clears the queue and drops ``ch_ready``.
+are queued from it. A core reset drops ``ch_ready`` one edge before it clears the queue (see
+Resets).
 
 Resets
 ======
@@ -113,6 +116,13 @@ gate sees the reset. The lanes take their ``rst_n`` from one flop per lane on
 the ungated clock. In test mode both reset trees follow their pins directly,
 so the tester controls them during scan.
 
+The stream handshakes take a copy of the core reset that falls one edge
+earlier, the synchronized pin ANDed with the stretch (``port_rst_n``).
+``ch_ready`` and the occupancy and entry control of the report buffer
+therefore fall at the third ``clk`` edge after ``rst_n`` falls, while the
+queue and the report unit reset from the fourth. A beat can then never be
+taken at an edge at which the logic behind its port is in reset.
+
 The core stretch is long on purpose. The fabric must sample the core reset
 level for several ``hclk`` cycles, and the level must still be active when
 the reset value of a core toggle has crossed (see Crossings).
@@ -120,9 +130,19 @@ the reset value of a core toggle has crossed (see Crossings).
 The AHB address-phase register (``dp_addr``, ``dp_write``, ``dp_size``) has
 no reset. A transfer whose address phase falls in the stretch, such as one
 in the first cycle after ``hresetn`` rises, is kept with ``ahb_hreadyout``
-low and decided once the stretched reset has released. While the
-synchronized pin is still low, the data-phase state returns to idle with
-``ahb_hreadyout`` high, which also clears unknown states at power-up.
+low and decided once the stretched reset has released. Without such a
+transfer the data-phase state returns to idle with ``ahb_hreadyout`` high,
+which also clears unknown states at power-up.
+
+``ahb_hready`` is low in every wait state of ours, so a high ``ahb_hready``
+there means that the bus was reset under a waiting transfer. The internal
+reset follows the pin only three ``hclk`` edges later, so the data phase
+acts on ``ahb_hready`` itself. It drops the wait in any state, and a
+transfer sampled in that cycle starts its own data phase. In reset a held
+transfer is dropped the same way, or when the synchronized pin stays low
+for three cycles after its capture. For example, a debug read waits, and a
+two-cycle ``hresetn`` pulse arrives. A CELL write in the first cycle after
+the release is held through the stretch and then performed.
 
 Root clock gates
 ================
@@ -241,13 +261,14 @@ Port                        Dir   Bits         Use
 ``re_locked``               out   1            beat 0 taken, ``report_id`` valid
 ``report_id``               out   4            ``re_id`` of beat 0
 ``ch_discard``              in    1            a discarded channel beat
-``drop_count``              out   16           dropped REs since start
-``discard_count``           out   16           discarded channel beats since start
+``drop_count``              out   16           dropped REs, start to ``results_done``
+``discard_count``           out   16           discarded channel beats, same window
 ``cov_count``               in    7            from ``csi_canc``
 ``g_ready``                 in    1            G of the next RB is ready
 ``g_send``                  out   1            start a G transfer
 ``job_valid``               out   N_LANES      job per lane
 ``job_hyp``                 out   5 N_LANES    hypothesis, lane i in [5i+4:5i]
+``results_done``            in    1            last result summed, from ``csi_report``
 ``report_done``             in    1            from ``csi_report``
 ``en_regen`` ...            out   1 each       root-gate enables, ``en_lane`` per lane
 ==========================  ====  ===========  ========================================

@@ -118,7 +118,9 @@ Report stream
 The beats are laid out as in the report format of the interface description.
 Bits 63 to 56 of every beat are 0. The report number and the three counters
 are taken from the inputs while the beats are sent, which is why they must
-be stable once the last result has arrived.
+be stable once the last result has arrived. ``results_done`` marks the cycle
+in which the sums of the last result are done, and the sequencer stops its
+counters there.
 
 The beats leave through a buffer of two entries. Beat 0 is written in the
 first cycle of the send, without waiting for ``rpt_ready``, and each further
@@ -140,7 +142,9 @@ one beat per cycle.
 3 was taken. ``report_busy`` rises in the cycle after ``start`` and falls with
 the ``report_done`` pulse, so the root gate must stay open while it is high.
 ``start`` clears the unit at any time, ``rpt_valid`` included, and a report
-that is under way is dropped without ``report_done``.
+that is under way is dropped without ``report_done``. The buffer's occupancy
+and entry control take ``port_rst_n``, so ``rpt_valid`` falls one edge before
+the rest of the unit enters a core reset.
 
 Timing
 ======
@@ -173,6 +177,7 @@ Port                    Dir   Bits      Use
 ======================  ====  ========  ===========================================
 ``clk``                 in    1         root-gated core clock
 ``rst_n``               in    1         synchronous reset, active low
+``port_rst_n``          in    1         reset of the output buffer, one edge earlier
 ``start``               in    1         begins a report
 ``res_valid``           in    N         result of lane i in bit i
 ``res_hyp``             in    5 N       hypothesis, lane i in ``[5i+4:5i]``
@@ -191,11 +196,12 @@ Port                    Dir   Bits      Use
 ``rpt_last``            out   1         beat 3
 ``rpt_data``            out   64        report word
 ``rpt_ready``           in    1         sink takes the beat
+``results_done``        out   1         pulse, the last result is summed
 ``report_done``         out   1         pulse, the last beat has been taken
 ``report_busy``         out   1         keeps the root gate open
 ======================  ====  ========  ===========================================
 
-N is ``N_LANES`` (2 to 4, default 3). The unit drives ``r_ce`` only for its
+N is ``N_LANES`` (2 to 4, default 2). The unit drives ``r_ce`` only for its
 own accesses, so ``ram_score`` holds the 156 subband words of the last report
 for the debug window once ``report_busy`` is low.
 
