@@ -61,7 +61,8 @@ puts "eco: $limits slew and capacitance misses on the extraction"
 # port, and sign-off's port buffer item judges it in shift mode, where it is
 # not held constant. r25's lane failed there with 21 loads on the port net,
 # so such a net gets one buffer next to its pin.
-set scan_loads [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]
+set scan_net [get_nets [[[$block findBTerm scan_en] getNet] getName]]
+set scan_loads [get_pins -of_objects $scan_net -filter "direction == input"]
 set port_fix [expr {[llength $scan_loads] > 1}]
 puts "eco: scan_en drives [llength $scan_loads] pins from its port"
 
@@ -283,7 +284,7 @@ if {$hold < $hold_margin} {
     set hold [sta::worst_slack -min]
     puts [format "eco: %d Vt swaps for hold, setup %.1f ps, hold %.1f ps, %s" $hold_swaps $setup $hold [vt_shares]]
 }
-if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0} {
+if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0 && !$port_fix} {
     puts "eco: met by Vt swaps, no wire changed"
     attach_wires {}
     write_db $out/eco.odb
