@@ -55,17 +55,6 @@ lassign [extracted_timing $out/route.odb $out/eco_before.spef] setup hold
 set limits [limit_misses]
 puts "eco: $limits slew and capacitance misses on the extraction"
 
-# Port buffer of scan_en
-# The lane's place stage buffers only its outputs, because its inputs meet
-# single flops. scan_en also drives SE pins and buffers straight from the
-# port, and sign-off's port buffer item judges it in shift mode, where it is
-# not held constant. r25's lane failed there with 21 loads on the port net,
-# so such a net gets one buffer next to its pin.
-set scan_net [get_nets [[[$block findBTerm scan_en] getNet] getName]]
-set scan_loads [get_pins -of_objects $scan_net -filter "direction == input"]
-set port_fix [expr {[llength $scan_loads] > 1}]
-puts "eco: scan_en drives [llength $scan_loads] pins from its port"
-
 # Clock spread trim (clock_trim.tcl), ahead of the repairs, which then
 # time the trimmed tree. The limit is 5 ps inside the goal of 50 ps that
 # scripts/clock_figures.sh judges on the final extraction.
@@ -79,7 +68,7 @@ if {$trims > 0} {
     puts [format "eco: %d clock cells swapped, setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" \
         $trims $setup $hold $limits]
 }
-if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0 && !$port_fix} {
+if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0} {
     if {$trims == 0 && $renamed == 0} {
         puts "eco: timing met, routed database passed on"
         # a copy keeps its source's time, which make would take for stale
@@ -284,7 +273,7 @@ if {$hold < $hold_margin} {
     set hold [sta::worst_slack -min]
     puts [format "eco: %d Vt swaps for hold, setup %.1f ps, hold %.1f ps, %s" $hold_swaps $setup $hold [vt_shares]]
 }
-if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0 && !$port_fix} {
+if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0} {
     puts "eco: met by Vt swaps, no wire changed"
     attach_wires {}
     write_db $out/eco.odb
@@ -348,17 +337,6 @@ if {$limits > 0} {
     sta::arrivals_invalid
     puts [format "eco: %d limit buffers, %d slew and capacitance misses left, setup %.1f ps, hold %.1f ps" \
         $added [limit_misses] [sta::worst_slack -max] [sta::worst_slack -min]]
-}
-if {$port_fix} {
-    set box [[$block findBTerm scan_en] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $scan_loads -location [list $x $y] \
-        -buffer_name eco_port_scan_en -net_name eco_port_scan_en_net
-    sta::delays_invalid
-    sta::arrivals_invalid
-    puts [format "eco: eco_port_scan_en at (%.1f, %.1f) drives %d loads, %d slew and capacitance misses, setup %.1f ps, hold %.1f ps" \
-        $x $y [llength $scan_loads] [limit_misses] [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 # Setup and hold repair only where the swaps left a miss, so that a repair
 # for the limits alone adds no hold buffer for the margin.

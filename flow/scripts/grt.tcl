@@ -17,6 +17,25 @@ if {$design eq "csi_engine"} {
     source flow/scripts/hold_trim.tcl
 }
 
+# Port buffer of scan_en
+# The lane's place stage buffers only its outputs, because its inputs meet
+# single flops. scan_en also drives SE pins and slew buffers straight from
+# its port, and sign-off's port buffer item judges it in shift mode, where
+# it is not held constant, so it gets one buffer beside its pin here. The
+# net from the port is kept from later repairs, as at the other ports.
+set scan_net [[$block findBTerm scan_en] getNet]
+set scan_loads [get_pins -of_objects [get_nets [$scan_net getName]] -filter "direction == input"]
+if {[llength $scan_loads] > 1} {
+    set box [[$block findBTerm scan_en] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $scan_loads -location [list $x $y] \
+        -buffer_name port_scan_en -net_name port_scan_en_net
+    $scan_net setDoNotTouch 1
+    detailed_placement
+    puts "grt: port_scan_en ahead of [llength $scan_loads] scan_en loads"
+}
+
 # Layers
 # The lane routes on M2 to M5 so that the engine can cross it on M6 and M7.
 # Clock nets keep to M4 and above, where the tree stage's M5 estimate holds.
