@@ -62,8 +62,29 @@ estimate_parasitics -global_routing
 set setup_margin 15
 set hold_margin 15
 # No gate cloning: see place.tcl
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer" \
+# Vt swaps come first. In r25 this repair left 75 paths short, 64 of them
+# from seq/start to the whitening unit's select registers through LVT and
+# RVT cells, and a scratch repair with Vt swaps mended all 64 with 71 swaps.
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,unbuffer,sizeup,swap,buffer" \
     -skip_gate_cloning -max_passes 4
+
+# Clock gates with a short enable
+# The repair leaves the clock gates' flavour alone. With Vt swaps first,
+# r25's engine kept one miss at this stage, -38.2 ps at the enable of the
+# regenerator's gate regen/_4257_ (ICGx2, RVT), so a gate whose enable
+# still misses goes to SLVT, which keeps its footprint and pins.
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+        -group_path_count 100 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[$endpoint is_top_level_port]} {
+        continue
+    }
+    set gate [get_cells -of_objects $endpoint]
+    if {[regexp {^(ICG.*_ASAP7_75t_)(R|L)$} [get_property $gate ref_name] -> base flavour]} {
+        replace_cell $gate ${base}SL
+        puts "grt: [get_full_name $gate] to ${base}SL"
+    }
+}
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
