@@ -284,7 +284,10 @@ What is not checked
 * Capture. ``scan_en`` never falls in the run, so the functional paths into
   the scan flops and the clock gates in capture are not simulated.
 * Shift timing. The run has no delays apart from the flop outputs. The shift
-  mode is timed by sign-off with its own constraints.
+  mode is timed by sign-off with its own constraints, which hold the SE
+  pins of the scan flops at 1, so that the clock passes every clock gate
+  and the flops behind the gates are timed too (Layout figures and flat
+  timing, Shift mode).
 * Fault coverage. No ATPG has been run.
 * The engine. No engine chain has been shifted. Its longest chains hold
   2,710 flops, so a run takes 5,484 cycles. The check is run with

@@ -82,5 +82,19 @@ Known open items
   the engine's sign-off, and flat in ``scripts/flat_sta.sh``.
 * No ATPG or capture simulation has been run.
 
+Found after the release and mended in the RTL of a4a686d, with the shift
+constraints of 04efd54 (``runs/r25_mends.rst``), so release 1.0 still has
+them:
+
+* ``ch_ready`` and ``rpt_valid`` fall at the fourth ``clk`` edge after
+  ``rst_n`` falls instead of the third, so a beat can be taken into logic
+  that is already in reset.
+* With REs arriving after beat 5,199, beat 3 counts fewer drops than the
+  DROPPED register of the same report.
+* A transfer in the first cycle after a two-cycle ``hresetn`` pulse that
+  cut a waiting debug read can end with OKAY without being performed.
+* In shift mode sign-off timed only the flops that no clock gate drives,
+  because the constraints held ``scan_en`` at 1.
+
 Every pending sign-off item is listed in ``signoff/pending`` with its
 figure and cause.

@@ -380,17 +380,18 @@ Coverage
 
 Line and branch coverage is judged by sign-off's own coverage check over
 the bench runs of each level, and the project has no script of its own
-for it. ``make bench`` (and so ``make ci``) runs it at both levels. At
-commit 5f53337 the RTL reached these figures:
+for it. ``make bench`` (and so ``make ci``) runs it at both levels. The RTL of
+a4a686d with the benches of 46fd00c reaches these figures (the lane in
+r25's sign-off run, the engine in a run of the function checks alone):
 
 ==========  ==========  ==========
 Level       Lines       Branches
 ==========  ==========  ==========
 csi_lane    99.8%       99.0%
-csi_engine  99.2%       97.4%
+csi_engine  99.3%       97.5%
 ==========  ==========  ==========
 
-Sign-off leaves out 24 points of the lane and 44 of the engine that lie in
+Sign-off leaves out 24 points of the lane and 45 of the engine that lie in
 constant functions or in code that constants switch off.
 
 Four-state reset check

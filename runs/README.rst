@@ -5,7 +5,8 @@ Runs
 Every flow run that decided something, in order. r05 ran the RTL of commit
 42ace73, r06 that of f5e3ecd, r07 a fresh clone of aaf10db, and r08 to r11
 the RTL of 5f53337 (unchanged since 5f6ba9e), as did r12 and r13. r14 to r17
-ran the RTL of 0adba9c, the new freeze, and so did r18 to r22. Slack is at the slow
+ran the RTL of 0adba9c, the new freeze, and so did r18 to r23. r24 and r25
+ran the RTL of a4a686d. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold
 at the fast corner, both with ideal clocks until a clock tree exists and on extracted
 parasitics after routing. Overflow and DRC count stay empty until global
@@ -68,6 +69,14 @@ r22    csi_lane    sign-off          +48.8    0          +11.8      0         0 
 r22    csi_engine  global route      +2.7     0          +13.3      0                33,843 (56%)     ``r22_clean_run.rst``, as r19 and r20f
 r22    csi_engine  sign-off          +3.1     0          +3.4       0         0      33,614           ``r22_clean_run.rst``, same netlist and DEF as r21, SIGNOFF PASS (record), make signoff failed on the clock spread own check
 r23    csi_engine  sign-off          +3.1     0          +5.1       0         0      33,614           ``r23_clock_trim.rst``, eco clock trim on r21's routed engine, clk spread 43.4 ps SS; --release failed levels, record (no lane run in clone), then passed under --only
+r24    csi_lane    floorplan         stopped                                                          ``r25_mends.rst``, sign-off's early run failed constrained on the false path from ``scan_en``
+r25    csi_lane    sign-off                                                          not read         ``r25_mends.rst``, 04efd54, SIGNOFF FAIL (electrical: no port buffer on ``scan_en``)
+r25    csi_lane    sign-off          +48.8    0          +11.8      0         3      not read         ``r25_mends.rst``, 2abaa7a, eco-stage port buffer, SIGNOFF FAIL (routing 9, drc 3: M3 corner spacing)
+r25    csi_lane    sign-off          +52.4    0          +12.3      0         0      3,979 (64%)      ``r25_mends.rst``, 7be43b6, port buffer at global route, SIGNOFF PASS (record), shift +4,575.0 / +12.3
+r25    csi_engine  clock tree        -31.9               +7.9                        33,933 (57%)     ``r25_mends.rst``, 4,736 hold buffers
+r25    csi_engine  global route      -34.0    -496.9     +13.1      0                34,105 (57%)     ``r25_mends.rst``, stage stopped before detailed routing
+r25    csi_engine  global route      -38.2    -38.2      +13.1      0                not read         ``r25_mends.rst``, Vt swaps first, run by hand, stage stopped
+r25    csi_engine  global route      -15.5    -15.5      +10.5      0                34,090 (57%)     ``r25_mends.rst``, and the gate to SLVT (5bda6ab), run by hand, stage stopped
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening
@@ -78,5 +87,5 @@ unit, the canceller and the lane are in ``unit_trial_synthesis.rst``.
 ``csi_lane_place.png`` the placed lane of r05 and ``csi_lane_final.png``
 the routed lane of r08, written by ``make runs/LEVEL_place.png`` and
 ``make runs/LEVEL_final.png``. ``signoff.csv`` holds the figures of the
-last recorded sign-off run of each level, written by ``signoff run
+last recorded sign-off run of each level (lane r25, engine r22), written by ``signoff run
 --record``.

@@ -15,15 +15,15 @@ csi_engine,setup_slack_ns,0.003121
 csi_engine,synth_cells,81443
 csi_engine,timed_endpoints,50082
 csi_engine,wire_length_um,623214
-csi_lane,cell_area_um2,3981.52
+csi_lane,cell_area_um2,3979.14
 csi_lane,core_area_um2,6240.47
 csi_lane,die_area_um2,6418.82
 csi_lane,excepted_endpoints,0
 csi_lane,exceptions,4
-csi_lane,hold_slack_ns,0.011814
+csi_lane,hold_slack_ns,0.012323
 csi_lane,period_ns,0.9042
-csi_lane,power_mw,13.697
-csi_lane,setup_slack_ns,0.048841
+csi_lane,power_mw,13.6982
+csi_lane,setup_slack_ns,0.052444
 csi_lane,synth_cells,25265
-csi_lane,timed_endpoints,14490
-csi_lane,wire_length_um,94061.7
+csi_lane,timed_endpoints,14507
+csi_lane,wire_length_um,94048.5

@@ -34,7 +34,8 @@ place       ``flow/scripts/place.tcl``,         ``place.odb``,         scan stit
 cts         ``flow/scripts/cts.tcl``,           ``cts.odb``,           root gates, tree, macro clock pins, scan
             ``clock_report.tcl``,               ``clock.txt``,         order, repair
             ``scan_order.tcl``                  ``scan_chains.json``
-grt         ``flow/scripts/grt.tcl``            ``grt.odb``            global route, repair on routed parasitics
+grt         ``flow/scripts/grt.tcl``            ``grt.odb``            ``scan_en`` port buffer (lane), global
+                                                                       route, repair with Vt swaps first
 route       ``flow/scripts/drt.tcl``            ``route.odb``          detailed route
 eco         ``flow/scripts/eco.tcl``,           ``eco.odb``            repair on extracted parasitics, reroute
             ``extract.tcl``

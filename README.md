@@ -10,40 +10,62 @@ interference that is left. It is built as an ASAP7 hard macro at
 
 ![Routed engine, run r22](runs/csi_engine_final.png)
 
-**Status: release 1.0; both levels are signed off.** r22, the release
+**Status: release 1.0 is signed off at both levels; the mended RTL of
+a4a686d is not yet.** r22, the release
 rehearsal, is one `make -j3 signoff` in a fresh clone with an empty build
 folder (`runs/r22_clean_run.rst`): both levels reached GDS in 4 h 2 min,
 and its sign-off runs give SIGNOFF PASS to `csi_lane` (25 checks, setup
 +48.8 ps at SS, hold +11.8 ps at FF) and to `csi_engine` (28
 checks, setup +3.1 ps at SS, hold +3.4 ps at FF, in both modes at every
-corner). r22's netlists and DEF are byte for byte those of r21
+corner, where shift mode timed only the flops that no clock gate drives). r22's netlists and DEF are byte for byte those of r21
 (`runs/r21_engine_eco.rst`), on which `signoff run --release` gives
-SIGNOFF PASS at both levels. The own checks on r22's layouts pass (scan shift through every chain, reset, layout figures, flat timing in both modes at SS and FF, idle power) except the clock spread. Open: the `clk` registers spread
-over 67.5 ps at SS against a 50 ps goal, so `make signoff` ends failed on
-that own check. `make views` (727 s) and the model check (370 s) in r22's clone pass all 42 checks.
+SIGNOFF PASS at both levels. The own checks on r22's layouts pass (scan
+shift through every chain, reset, layout figures, flat timing in both modes
+at SS and FF, idle power) except the clock spread: the `clk` registers
+spread over 67.5 ps at SS against a 50 ps goal, so `make signoff` ends
+failed on that own check. `make views` (727 s) and the model check (370 s)
+in r22's clone pass all 42 checks.
 
-After release 1.0, the eco stage trims the `clk` register spread by Vt
-swaps of clock cells (043ffa8). r23 ran that eco stage on a copy of r21's
-routed build folder, whose netlist and DEF r22 reproduced, and took the
-spread from 67.5 to 43.4 ps at SS in 6 swaps, with setup unchanged
-(+3.1 ps) and sign-off hold at FF from +3.4 to +5.1 ps; clock figures,
-flat timing, scan shift, layout figures and the reset check pass on its
-layouts (`runs/r23_clock_trim.rst`). Its engine's `signoff run --release`
-passed 27 checks and failed levels and record only because its clone had
-no lane run yet; with the lane's run, those passed under `--only`, so r23
-has no SIGNOFF PASS of its own. No run from an empty build folder has
-taken the trimmed flow yet.
+After release 1.0 three RTL defects and a gap in the shift constraints were
+found, and each has a test in the engine bench that failed on the released
+RTL and passes now (46fd00c): `ch_ready` and `rpt_valid` fell one `clk`
+edge late after `rst_n` fell, beat 3 and DROPPED of one report differed
+when REs kept arriving, and a write in the first cycle after a
+minimum-length `hresetn` pulse under a waiting debug read ended OKAY
+without being performed. In shift mode sign-off timed only the flops that
+no clock gate drives, because the constraints held `scan_en` at 1 and
+OpenSTA then passes no clock through a gate. The shift constraints now hold
+the SE pins of the scan flops at 1 instead and leave `scan_en` free as a
+tester input, so that every flop is timed in shift, and the lane's global
+route stage buffers `scan_en` at its port, which sign-off now judges (an
+eco-stage buffer that r25 tried first is at 2abaa7a and is no longer part
+of the flow). The
+eco stage also trims the `clk` register spread by Vt swaps of clock cells
+(043ffa8, `runs/r23_clock_trim.rst`).
 
-RTL freeze: the RTL is frozen at 0adba9c. Its changes each answer a
-report: 24 report-register bits behind `rpt_ready` and 21 whitening issue
-registers missed setup in r12, and a review of the last runs found dead
-logic and a duplicated compressor. The same commit changed the synthesis
-script so that register arrays stay flops with their RTL names and state
-machines keep their encoding, which the engine's rtl check needs. The
-engine bench passes 10 of 10 runs, coverage is 99.3% of lines and 97.6%
-of branches, and mutants 29 of 30 are caught (the one survivor is
-explained in doc/verification.rst). A later RTL change needs a reason
-from a report, a review or a failing test, written in its commit.
+**The layout of the mended RTL is not signed off yet.** In r25
+(`runs/r25_mends.rst`) `csi_lane` gives SIGNOFF PASS (25 checks, setup
++52.4 ps at SS and hold +12.3 ps at FF in function; in shift, with the
+flops behind the gates now timed, setup +4,575.0 ps at SS and hold
++12.3 ps at FF). The engine's global route stage stopped at setup
+-34.0 ps (TNS -496.9 ps) with hold +13.1 ps and no overflow, so no
+detailed route has run. Most misses ran from the sequencer's `start`
+flop to the whitening unit's select registers, whose gated clock arrives
+about 115 ps before the sequencer's. With Vt swaps first in that stage's
+repair and an SLVT gate (5bda6ab), one miss is left, -15.5 ps at the
+enable of the regenerator's fine clock gate, behind a path from the RE
+port register that crosses the die. The targets table below
+therefore still gives release 1.0's layout (r22, RTL of 0adba9c), whose
+shift figures cover the ungated flops and the ports only.
+
+RTL freeze: the RTL is frozen at a4a686d. Its changes since 0adba9c are
+the three mends above, each answering a failing test. Earlier changes
+answered timing reports of r12 and a review of dead logic. The engine
+bench passes 10 of 10 runs, coverage is 99.3% of lines and 97.5% of
+branches, and mutants 29 of 30 are caught, 20 of 20 in control logic
+(the one survivor is explained in doc/verification.rst), in sign-off's
+function checks on a4a686d. A later RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
 
 ## Targets and measured results
 
@@ -52,7 +74,7 @@ from a report, a review or a failing test, written in its commit.
 | Core clock, setup with OCV | 904.2 ps, WNS >= 0 at sign-off | lane +48.8 ps SS, TNS 0 (func and shift); engine func +3.1 ps SS, +152.9 TT, +217.0 FF, shift +188.0 ps SS | lane and engine r22 (`make signoff`) |
 | Hold with OCV | >= 0 at every corner | lane +11.8 ps FF (func and shift); engine +3.4 ps FF, +14.5 TT, +26.4 SS, in func and shift, after 57 Vt swaps in the eco stage (-10.6 ps FF on its extraction before them) | lane and engine r22 (`make signoff`) |
 | Fabric clock | 2.5 ns | engine hclk paths +679.2 ps at SS (worst of the hclk group) | r12 (sign-off) |
-| Modes | func and 100 MHz shift | both levels timed in both modes by sign-off, figures above | r22 |
+| Modes | func and 100 MHz shift | r22: both levels timed in both modes by sign-off, but shift timed only the flops that no clock gate drives (595 of 19,359, from its layout figures) and the ports; r25's lane: every flop in shift, setup +4,575.0 ps SS, hold +12.3 ps FF | r22; lane r25 (`make signoff`) |
 | Port budgets | 410, 450 ps; AHB 1.25 / 1.1 ns | in the SDC; sign-off's port skew 17.4 ps in the engine and 15.5 ps in the lane, both within its clocks check | r22 (`make signoff`) |
 | DRC, LVS, antenna | clean | lane 0 DRC, LVS pass; engine 0 judged DRC markers (the deck ran on 131 of 651 windows; 50,400 markers in 21 rules that stock blocks break too are not judged), LVS pass, sign-off's routing check 0 violations; no antenna rules in the kit. r20f's engine, before the eco fix: 12 DRC markers and 19 routing violations (corner spacing) | lane and engine r22 (`make signoff`) |
 | Clock slew | <= 60 ps at TT (ASAP7) | lane 20.5 ps; engine 30.6 ps | lane and engine r22 (`make signoff`) |
