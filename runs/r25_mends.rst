@@ -168,8 +168,13 @@ stage, run by hand again (1,697 s), ended at -15.5 ps on the same
 endpoint. The rest of the path is wire: two 16x buffers of 110.8 and
 86.6 ps across the die from the RE port register, and 42.3 ps of wire into
 the enable, while the gate's clock arrives 192 ps before the port
-register's. The next step is in the tree stage, whose balancing (aim
-692.6 ps) left the gated subtrees early, or a buffer at the enable pin.
+register's. A third hand run tried a buffer at the enable pin of every gate whose
+enable still missed after the swap. It found none at that point of the
+stage, since the miss shows only on the parasitics after the last
+incremental global route, so it added nothing and ended at -15.5 ps again.
+That step was not kept. The next step is in the tree stage, whose
+balancing (aim 692.6 ps) left the gated subtrees early, or in where the
+regenerator's fine gate and the logic ahead of its enable are placed.
 
 Not run
 =======
