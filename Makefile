@@ -11,7 +11,8 @@ csi_engine_THREADS := 6
 # The engine's tree, global route, detailed route and ECO run alone at the
 # end and get most cores.
 csi_engine_cts_THREADS := 10
-csi_engine_grt_THREADS := 10
+# The global route stage's clock gate skew was judged at six threads (r26).
+csi_engine_grt_THREADS := 6
 csi_engine_drt_THREADS := 12
 csi_engine_eco_THREADS := 12
 export TMPDIR := /tmp

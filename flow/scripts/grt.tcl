@@ -11,6 +11,15 @@ set block [ord::get_db_block]
 # Clock wires are estimated on M5, as in the tree stage, until they are routed.
 set_wire_rc -clock -layer M5
 
+# A pin's timing property, with no value read as far away
+proc pin_value {pin property} {
+    set value [get_property $pin $property]
+    if {$value eq "" || $value eq "INF"} {
+        return 1e9
+    }
+    return $value
+}
+
 # Excess hold buffers on the engine's input ports
 if {$design eq "csi_engine"} {
     estimate_parasitics -placement
@@ -85,12 +94,120 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
         puts "grt: [get_full_name $gate] to ${base}SL"
     }
 }
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $out/congestion_repaired.rpt
-check_placement -verbose
+
+# Useful skew at clock gates whose enable still misses
+# The gating check compares the enable with the gate's own clock pin,
+# which the tree reaches before the registers behind the gate by the
+# gate's delay and the buffers below it. In r25 the regenerator's gate
+# regen/_4257_ took its clock at 546 ps at SS against 739 ps at the
+# register that launches its enable, whose path crosses the die, and the
+# enable missed by 15.5 ps after every repair. A gate whose enable
+# misses gets small buffers ahead of its clock pin, which delay the gate
+# and its registers together, one at a time while the enable misses and
+# the registers' own outputs keep their setup margin. The hold repair
+# below then covers what the later capture costs at the registers' inputs.
+# Worst setup slack of the paths that the registers behind a gate launch
+proc gated_launch_slack {gate} {
+    set worst 1e9
+    set nets [list [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set pin [sta::find_pin [$inst getName]/[[$output getMTerm] getName]]
+                    set worst [expr {min($worst, [pin_value $pin slack_max])}]
+                }
+            }
+        }
+    }
+    return $worst
+}
+
+# One buffer ahead of the clock pin of each gate whose enable has less
+# than the given slack, in rounds, while the gate's registers launch with
+# at least 40 ps to spare. Returns the number of buffers.
+proc gate_skew {threshold rounds} {
+    set total 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set gates {}
+        foreach path [find_timing_paths -path_delay max -corner slow -slack_max $threshold \
+                -group_path_count 100 -endpoint_path_count 1] {
+            set endpoint [get_property $path endpoint]
+            if {[$endpoint is_top_level_port]} {
+                continue
+            }
+            set gate [get_cells -of_objects $endpoint]
+            if {[string match ICG* [get_property $gate ref_name]] && [get_property $endpoint lib_pin_name] eq "ENA"} {
+                lappend gates [list [get_full_name $gate] [get_property $path slack]]
+            }
+        }
+        set inserted 0
+        foreach entry $gates {
+            lassign $entry gate slack
+            set launch [gated_launch_slack $gate]
+            if {$launch < 40.0} {
+                puts [format "grt: %s enable at %.1f ps, its registers launch at %.1f ps: no skew" $gate $slack $launch]
+                continue
+            }
+            if {$inserted == 0} {
+                global_route -start_incremental
+            }
+            lassign [[[ord::get_db_block] findInst $gate] getLocation] x y
+            set buffer [format "gate_skew_%d" $::skew_buffers]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $gate/CLK] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name $buffer -net_name ${buffer}_net
+            puts [format "grt: %s enable at %.1f ps, its registers launch at %.1f ps: %s ahead of its clock" \
+                $gate $slack $launch $buffer]
+            incr ::skew_buffers
+            incr inserted
+        }
+        if {$inserted == 0} {
+            break
+        }
+        detailed_placement
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+        incr total $inserted
+    }
+    return $total
+}
+set skew_buffers 0
+# The enable loses more on the last incremental route, after the hold
+# buffers go in, so the first pass leaves it twice the setup margin.
+gate_skew [expr {2 * $setup_margin}] 4
+
+# Hold repair, then the placement and the route brought up to date
+proc repair_hold {} {
+    repair_timing -hold -hold_margin $::hold_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::out/congestion_repaired.rpt
+    check_placement -verbose
+}
+repair_hold
+
+# A gate whose enable misses only on the last route gets its buffers now,
+# and hold is repaired once more.
+estimate_parasitics -global_routing
+if {[gate_skew 0.0 2] > 0} {
+    repair_hold
+}
 
 # Reports
 estimate_parasitics -global_routing

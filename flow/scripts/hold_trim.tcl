@@ -6,14 +6,6 @@
 # hold slack through the chain. Later hold repair adds back what is short.
 set free_inputs {clk hclk scan_en test_mode rst_n hresetn}
 
-proc pin_value {pin property} {
-    set value [get_property $pin $property]
-    if {$value eq "" || $value eq "INF"} {
-        return 1e9
-    }
-    return $value
-}
-
 proc early_delay {inst} {
     set input [sta::find_pin [$inst getName]/A]
     set output [sta::find_pin [$inst getName]/Y]
