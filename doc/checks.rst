@@ -243,7 +243,15 @@ condition, which is the rising one, so a flop behind a gate sees only the
 falling clock edge and is not timed. A one-gate netlist shows the same in
 ``sta`` and in ``openroad``. The shift constraints therefore hold the SE
 pins of the scan flops at 1 and leave ``scan_en`` free, timed as a tester
-input like ``scan_in``. Clocks then pass the gates, the scan paths are
+input like ``scan_in``. In the engine ``scan_en`` drives the gates of both
+clocks, so the engine's shift file gives it the tester's budget against
+``hclk`` as well and cuts each clock's launch of it into the other clock's
+registers: each gate's SE path is then timed against its own clock, and
+not against the one-period crossing bound, which counted the tester's 4 ns
+(r26: -5,479.4 ps at SS to ``regs/_3071_/SE`` before the change). Sign-off
+still fails these false paths in its exceptions and constrained checks
+(r26), so this form is not final. Clocks
+then pass the gates, the scan paths are
 timed at the 10 ns shift period, and the function paths into D are timed
 there as well. These only add checks, so a shift session can fail on them
 but not hide a scan path. The same constraints serve sign-off and the flat

@@ -289,7 +289,8 @@ net carries 5% OCV. ``test_mode`` and ``scan_en`` are static and are held
 at 0 in function. In shift ``test_mode`` is held at 1, and ``scan_en`` is
 timed as a tester input while the SE pins of the scan flops are held at 1,
 because a clock gate with its SE pin held at 1 would pass no clock in
-OpenSTA. ``rst_n`` and ``hresetn`` are bounded
+OpenSTA. ``scan_en`` has the tester's budget against both clocks, and each
+clock gate's SE path is timed against the gate's own clock. ``rst_n`` and ``hresetn`` are bounded
 only inside, to 900 ps from the pin to their synchronizers, with no hold
 check. The budgets apply to both instances alike.
 

@@ -5,7 +5,7 @@ Runs
 Every flow run that decided something, in order. r05 ran the RTL of commit
 42ace73, r06 that of f5e3ecd, r07 a fresh clone of aaf10db, and r08 to r11
 the RTL of 5f53337 (unchanged since 5f6ba9e), as did r12 and r13. r14 to r17
-ran the RTL of 0adba9c, the new freeze, and so did r18 to r23. r24 and r25
+ran the RTL of 0adba9c, the new freeze, and so did r18 to r23. r24 to r26
 ran the RTL of a4a686d. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold
 at the fast corner, both with ideal clocks until a clock tree exists and on extracted
@@ -77,12 +77,16 @@ r25    csi_engine  clock tree        -31.9               +7.9                   
 r25    csi_engine  global route      -34.0    -496.9     +13.1      0                34,105 (57%)     ``r25_mends.rst``, stage stopped before detailed routing
 r25    csi_engine  global route      -38.2    -38.2      +13.1      0                not read         ``r25_mends.rst``, Vt swaps first, run by hand, stage stopped
 r25    csi_engine  global route      -15.5    -15.5      +10.5      0                34,090 (57%)     ``r25_mends.rst``, and the gate to SLVT (5bda6ab), run by hand, stage stopped
+r26    csi_lane    sign-off          +52.4    0          +12.3      0         0      3,979 (64%)      ``r26_gate_skew.rst``, r25's layout rebuilt at 478c8e2, SIGNOFF PASS (record)
+r26    csi_engine  global route      +15.2    0          +13.3      0                34,103 (57%)     ``r26_gate_skew.rst``, 5 gate skew buffers, 3,934 hold buffers
+r26    csi_engine  final             +13.2    0          +5.8       0         0      34,103 (57%)     ``r26_gate_skew.rst``, routed, clk spread 44.7 ps SS
+r26    csi_engine  sign-off                                                                           ``r26_gate_skew.rst``, SIGNOFF FAIL at fb328c5 (exceptions, constrained: shift scan_en crossings); stopped at landing
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening
 unit, the canceller and the lane are in ``unit_trial_synthesis.rst``.
 
-``csi_engine_final.png`` is the routed engine of r22,
+``csi_engine_final.png`` is the routed engine of r26,
 ``csi_engine_place.png`` the placed engine of r11,
 ``csi_lane_place.png`` the placed lane of r05 and ``csi_lane_final.png``
 the routed lane of r08, written by ``make runs/LEVEL_place.png`` and

@@ -35,7 +35,8 @@ cts         ``flow/scripts/cts.tcl``,           ``cts.odb``,           root gate
             ``clock_report.tcl``,               ``clock.txt``,         order, repair
             ``scan_order.tcl``                  ``scan_chains.json``
 grt         ``flow/scripts/grt.tcl``            ``grt.odb``            ``scan_en`` port buffer (lane), global
-                                                                       route, repair with Vt swaps first
+                                                                       route, repair with Vt swaps first,
+                                                                       clock gate skew
 route       ``flow/scripts/drt.tcl``            ``route.odb``          detailed route
 eco         ``flow/scripts/eco.tcl``,           ``eco.odb``            repair on extracted parasitics, reroute
             ``extract.tcl``
@@ -363,10 +364,13 @@ File                           Mode    Test pins
 =============================  ======  =====================================================
 ``csi_engine.sdc``             flow    ``test_mode`` and ``scan_en`` free
 ``csi_engine_func.sdc``        func    both held at 0
-``csi_engine_shift.sdc``       shift   both held at 1, both clocks at 10 ns
+``csi_engine_shift.sdc``       shift   ``test_mode`` and the scan flops' SE pins at 1,
+                                       ``scan_en`` free against both clocks, both
+                                       clocks at 10 ns
 ``csi_lane.sdc``               flow    free
 ``csi_lane_func.sdc``          func    both held at 0
-``csi_lane_shift.sdc``         shift   both held at 1, clock at 10 ns
+``csi_lane_shift.sdc``         shift   ``test_mode`` and the scan flops' SE pins at 1,
+                                       ``scan_en`` free, clock at 10 ns
 =============================  ======  =====================================================
 
 The lane's views are written in a fifth mode, ``views``, which is ``func``
@@ -472,10 +476,31 @@ placement parasitics from -194.2 to -6.4 ps. The hold repair further down
 adds back whatever falls short.
 
 The grt stage then routes globally with a 25% capacity reduction on every
-layer, repairs slew, capacitance and setup on global-route parasitics,
-then repairs hold to a 10 ps margin, each time followed by an incremental
-route of the cells that moved. The lane routes on M2 to M5 and the engine
-on M2 to M7. The route stage runs the detailed router for up to 64
+layer and repairs slew and capacitance with 15% to spare, and setup with
+a 15 ps margin, on global-route parasitics. The setup repair tries Vt
+swaps first. A clock gate whose enable still misses goes to SLVT, since
+the repair leaves the gates' flavour alone. A gate whose enable then has
+less than twice the setup margin gets a ``BUFx2`` (SLVT,
+``gate_skew_*``) ahead of its clock pin, one a round for up to four
+rounds, as long as the registers behind the gate launch with 40 ps to
+spare. The gating check compares the enable with the gate's own clock
+pin, which the tree reaches before the gate's registers by the gate's
+delay and the buffers below it, so the buffer delays the gate and its
+registers together and the enable gains its delay. Hold is then repaired
+to a 15 ps margin. Each edit is followed by an incremental route of the
+cells that moved. A gate whose enable misses only on the last route gets
+up to two more buffers, followed by hold repair and another incremental
+route. Detailed routing starts only with setup and hold met on
+global-route parasitics and no overflow; otherwise the stage keeps its
+database as ``grt_unmet.odb`` and fails. The lane routes on M2 to M5 and
+the engine on M2 to M7.
+
+In r25 the regenerator's fine gate ``regen/_4257_`` took its clock 192 ps
+before the RE port register that launches its enable across the die, and
+the stage ended at -15.5 ps on that enable with the gate already SLVT. In
+r26 the stage put three buffers ahead of that gate (its enable at -17.4,
+-0.5 and 13.6 ps before each) and one each ahead of ``whiten/_23509_``
+and ``regs/_3068_``, and ended at setup +15.2 ps and hold +13.3 ps. The route stage runs the detailed router for up to 64
 iterations and writes ``route.odb`` before anything else touches it. The
 final stage then adds filler cells of all three Vt flavours (each row's
 implant must be continuous, and a single flavour stopped the filler with

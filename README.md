@@ -8,7 +8,7 @@ interference that is left. It is built as an ASAP7 hard macro at
 1105.92 MHz, `csi_engine`, with its scoring lanes hardened once as
 `csi_lane` and placed `N_LANES` = 2 times, and nine SRAM macros.
 
-![Routed engine, run r22](runs/csi_engine_final.png)
+![Routed engine, run r26](runs/csi_engine_final.png)
 
 **Status: release 1.0 is signed off at both levels; the mended RTL of
 a4a686d is not yet.** r22, the release
@@ -43,20 +43,23 @@ of the flow). The
 eco stage also trims the `clk` register spread by Vt swaps of clock cells
 (043ffa8, `runs/r23_clock_trim.rst`).
 
-**The layout of the mended RTL is not signed off yet.** In r25
-(`runs/r25_mends.rst`) `csi_lane` gives SIGNOFF PASS (25 checks, setup
-+52.4 ps at SS and hold +12.3 ps at FF in function; in shift, with the
-flops behind the gates now timed, setup +4,575.0 ps at SS and hold
-+12.3 ps at FF). The engine's global route stage stopped at setup
--34.0 ps (TNS -496.9 ps) with hold +13.1 ps and no overflow, so no
-detailed route has run. Most misses ran from the sequencer's `start`
-flop to the whitening unit's select registers, whose gated clock arrives
-about 115 ps before the sequencer's. With Vt swaps first in that stage's
-repair and an SLVT gate (5bda6ab), one miss is left, -15.5 ps at the
-enable of the regenerator's fine clock gate, behind a path from the RE
-port register that crosses the die. The targets table below
-therefore still gives release 1.0's layout (r22, RTL of 0adba9c), whose
-shift figures cover the ungated flops and the ports only.
+**The layout of the mended RTL is not signed off yet.** In r26
+(`runs/r26_gate_skew.rst`) `csi_lane` gives SIGNOFF PASS (25 checks,
+setup +52.4 ps at SS and hold +12.3 ps at FF in function; in shift, with
+every flop timed, setup +4,575.0 ps at SS and hold +12.3 ps at FF). The
+engine is routed with 0 violations: the global route stage now delays a
+clock gate whose enable misses by buffers ahead of its clock pin
+(478c8e2), which mended the last miss of r25 (-15.5 ps at the
+regenerator's fine gate), and the final stage reads setup +13.2 ps and
+hold +5.8 ps. Its own checks pass (scan shift, reset, layout figures,
+idle power 8.93%, and the `clk` spread, 44.7 ps at SS, 43.2 at TT, 48.5 at
+FF), and flat timing passes in both modes with the shift file of fb328c5.
+Sign-off of the engine fails in shift mode: with `scan_en` free, its paths
+to the other clock's gates are crossings. Timed against `clk` alone they
+missed by 5,479.4 ps at SS (478c8e2); with the false paths of fb328c5 the
+checks `exceptions` and `constrained` fail instead. The targets table
+below therefore still gives release 1.0's layout (r22, RTL of 0adba9c),
+whose shift figures cover the ungated flops and the ports only.
 
 RTL freeze: the RTL is frozen at a4a686d. Its changes since 0adba9c are
 the three mends above, each answering a failing test. Earlier changes
