@@ -32,11 +32,12 @@ if {$csi_mode eq "func"} {
 } elseif {$csi_mode eq "shift"} {
     # shift: reset bypass and clock-gate test pins on
     set_case_analysis 1 [get_ports test_mode]
-    # shift: scan flops take SI
-    # The value goes on the scan flops' SE pins and not on scan_en, because
-    # OpenSTA passes no rising clock edge through a clock gate whose SE pin
-    # is held at 1, which would leave every flop behind a gate untimed.
-    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+    # shift: scan flops take SI and every clock gate is held open
+    # Sign-off times the registers behind a gate held open. Plain OpenSTA
+    # passes no rising edge through an ICG whose SE pin is held at 1, so
+    # the project's flat timing (scripts/flat_sta.tcl) moves this value to
+    # the scan flops' SE pins in its own sessions.
+    set_case_analysis 1 [get_ports scan_en]
 }
 
 # Drivers and loads
