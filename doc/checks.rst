@@ -237,25 +237,28 @@ the lanes and the engine's ``scan_out`` nets.
 Shift mode
 ----------
 
-A case value of 1 on ``scan_en`` would reach the SE pin of every ICG.
-OpenSTA then disables the ICG's ``CLK`` to ``GCLK`` arc that has no
-condition, which is the rising one, so a flop behind a gate sees only the
-falling clock edge and is not timed. A one-gate netlist shows the same in
-``sta`` and in ``openroad``. The shift constraints therefore hold the SE
-pins of the scan flops at 1 and leave ``scan_en`` free, timed as a tester
-input like ``scan_in``. In the engine ``scan_en`` drives the gates of both
-clocks, so the engine's shift file gives it the tester's budget against
-``hclk`` as well and cuts each clock's launch of it into the other clock's
-registers: each gate's SE path is then timed against its own clock, and
-not against the one-period crossing bound, which counted the tester's 4 ns
-(r26: -5,479.4 ps at SS to ``regs/_3071_/SE`` before the change). Sign-off
-still fails these false paths in its exceptions and constrained checks
-(r26), so this form is not final. Clocks
-then pass the gates, the scan paths are
+Shift mode holds ``scan_en`` at 1 on its port, and with it the SE pin of
+every ICG. OpenSTA then disables the ICG's ``CLK`` to ``GCLK`` arc that
+has no condition, which is the rising one, so in plain ``sta`` a flop
+behind a gate sees only the falling clock edge and is not timed. A
+one-gate netlist shows the same in ``sta`` and in ``openroad``. Sign-off
+(1.6d) times the registers behind such a gate: its shift sessions on r26's
+engine timed 50,085 endpoints in all, and the worst shift hold path at SS
+ends at the SI pin of ``canc/acc/ring[0][24]``, an enable flop (+11.0 ps). The flat sessions are plain ``sta``, so in shift
+they move the value from ``scan_en`` to the SE pins of the scan flops,
+give ``scan_en`` the tester's budget against both shift clocks, and cut
+each clock's launch of it into the other clock's gates, so that each
+gate's SE pin is timed against its own clock. An earlier form of these
+commands in the shift file itself failed sign-off: the cut launches left
+the crossings to 179 gate SE pins without a bound, and timed against
+``clk`` alone the path to the ``hclk`` gate ``regs/_3071_`` missed the
+0.9 ns crossing bound by 5,479.4 ps at SS, the tester's 4 ns included
+(r26). In the flat sessions clocks then pass the gates, the scan paths are
 timed at the 10 ns shift period, and the function paths into D are timed
 there as well. These only add checks, so a shift session can fail on them
-but not hide a scan path. The same constraints serve sign-off and the flat
-sessions.
+but not hide a scan path. The flat sessions with these commands were last
+run on r26 with the shift file of fb328c5, which held the same commands,
+and passed; they have not been run since the commands moved here.
 
 The two unconstrained endpoints in func mode are the first stages of the
 reset synchronizers. Outside the flow mode ``rst_n`` and ``hresetn`` have no

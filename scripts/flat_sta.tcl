@@ -103,6 +103,20 @@ read_all_parasitics $lanes
 # SPEF is read again, so the files are read a second time.
 set ::clock_tree_built 1
 source constraints/csi_engine_$mode.sdc
+# Shift mode holds scan_en at 1. OpenSTA passes no rising edge through an
+# ICG whose SE pin is held at 1, which would leave every register behind a
+# gate untimed here, so these sessions hold the scan flops' SE pins instead
+# and leave the gates' SE pins on scan_en. scan_en then gets the tester's
+# budget against each shift clock, and each gate's SE pin is timed against
+# its own clock only.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+    set_input_delay {*}$fabric -max 4000 -add_delay [get_ports scan_en]
+    set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+    set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 set_propagated_clock [all_clocks]
 
 sta::set_analysis_type_cmd on_chip_variation

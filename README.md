@@ -34,10 +34,14 @@ when REs kept arriving, and a write in the first cycle after a
 minimum-length `hresetn` pulse under a waiting debug read ended OKAY
 without being performed. In shift mode sign-off timed only the flops that
 no clock gate drives, because the constraints held `scan_en` at 1 and
-OpenSTA then passes no clock through a gate. The shift constraints now hold
-the SE pins of the scan flops at 1 instead and leave `scan_en` free as a
-tester input, so that every flop is timed in shift, and the lane's global
-route stage buffers `scan_en` at its port, which sign-off now judges (an
+OpenSTA then passes no clock through a gate. Sign-off 1.6d times the
+registers behind a gate held open, so the shift constraints hold `scan_en`
+at 1 again (3fe3129) and every flop is timed in shift; the project's flat
+timing, which is plain OpenSTA, frees `scan_en` at the gates in its own
+shift sessions (`doc/checks.rst`, Shift mode). The lane's shift
+constraints hold the SE pins of its scan flops and leave `scan_en` free as
+a tester input, and its global
+route stage buffers `scan_en` at its port, which sign-off judges (an
 eco-stage buffer that r25 tried first is at 2abaa7a and is no longer part
 of the flow). The
 eco stage also trims the `clk` register spread by Vt swaps of clock cells
