@@ -125,7 +125,6 @@ The engine is not signed off in r26.
   It was stopped at the six-hour mark of the session with
   its remaining checks not run.
 
-The shift constraints still need a form that bounds ``scan_en``'s paths
-to the other clock's gates with ``set_max_delay -ignore_clock_latency`` as
-sign-off wants, without the tester's 4 ns counting against the 0.9 ns
-limit. That is open.
+The shift constraints of 3fe3129 hold ``scan_en`` at 1 on its port,
+which sign-off 1.6d times behind the clock gates; the sign-off of r26's
+engine with them is ``r27_shift_case.rst``.
