@@ -81,7 +81,7 @@ r26    csi_lane    sign-off          +52.4    0          +12.3      0         0 
 r26    csi_engine  global route      +15.2    0          +13.3      0                34,103 (57%)     ``r26_gate_skew.rst``, 5 gate skew buffers, 3,934 hold buffers
 r26    csi_engine  final             +13.2    0          +5.8       0         0      34,103 (57%)     ``r26_gate_skew.rst``, routed, clk spread 44.7 ps SS
 r26    csi_engine  sign-off                                                                           ``r26_gate_skew.rst``, SIGNOFF FAIL at fb328c5 (exceptions, constrained: shift scan_en crossings); stopped at landing
-r27    csi_engine  sign-off          +13.2    0          +5.8       0         0      34,103 (57%)     ``r27_shift_case.rst``, r26's layout, shift file of 3fe3129; 29 checks passed, 5 still running at landing
+r27    csi_engine  sign-off          +13.2    0          +5.8       0         0      34,103 (57%)     ``r27_shift_case.rst``, r26's layout, shift file of 3fe3129, SIGNOFF PASS (record)
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening
@@ -92,5 +92,5 @@ unit, the canceller and the lane are in ``unit_trial_synthesis.rst``.
 ``csi_lane_place.png`` the placed lane of r05 and ``csi_lane_final.png``
 the routed lane of r08, written by ``make runs/LEVEL_place.png`` and
 ``make runs/LEVEL_final.png``. ``signoff.csv`` holds the figures of the
-last recorded sign-off run of each level (lane r25, engine r22), written by ``signoff run
+last recorded sign-off run of each level (lane r25, engine r27), written by ``signoff run
 --record``.

@@ -34,9 +34,10 @@ Runs
   lvs, electrical, parasitics, slack (36 of 36), corners, rtl, drc (258
   rules), power (92.78 mW, func, TT), exceptions, constrained, clocks
   (clock slew 56.9 ps at TT), sdc, macros and ir (VDD 1.73%, VSS 1.64%).
-  lock is N/A in that clone; rebuilt, frozen and antenna are N/A.
-  routing, levels, goals, faults and record were still running when this
-  record was written.
+  routing (6 of 6), levels and goals then passed too, and the run ended
+  at 15:18 with SIGNOFF PASS csi_engine: 28 passed; not applicable: lock
+  (no locked files in that clone), frozen, antenna, rebuilt, faults and
+  record. ``--record`` wrote its 16 figures to ``signoff.csv``.
 
 Not run
 =======

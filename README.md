@@ -11,7 +11,7 @@ interference that is left. It is built as an ASAP7 hard macro at
 ![Routed engine, run r26](runs/csi_engine_final.png)
 
 **Status: release 1.0 is signed off at both levels; the mended RTL of
-a4a686d is signed off at the lane level (see below).** r22, the release
+a4a686d is signed off at both levels (r26 and r27, see below).** r22, the release
 rehearsal, is one `make -j3 signoff` in a fresh clone with an empty build
 folder (`runs/r22_clean_run.rst`): both levels reached GDS in 4 h 2 min,
 and its sign-off runs give SIGNOFF PASS to `csi_lane` (25 checks, setup
@@ -47,20 +47,23 @@ of the flow). The
 eco stage also trims the `clk` register spread by Vt swaps of clock cells
 (043ffa8, `runs/r23_clock_trim.rst`).
 
-**The layout of the mended RTL (r26) is signed off at the lane and
-partly at the engine.** In r26 (`runs/r26_gate_skew.rst`) `csi_lane` gives
-SIGNOFF PASS (25 checks, setup +52.4 ps at SS and hold +12.3 ps at FF in
-function; in shift, with every flop timed, setup +4,575.0 ps at SS and hold
-+12.3 ps at FF). The engine is routed with 0 violations: the global route
-stage delays a clock gate whose enable misses by buffers ahead of its
-clock pin (478c8e2). Its own checks pass (scan shift, reset, layout
-figures, idle power 8.93%, and the `clk` spread, 44.7 ps at SS, 43.2 at
-TT, 48.5 at FF). Its sign-off with the shift constraints of 3fe3129 (r27,
-`runs/r27_shift_case.rst`) passed every check that had ended at the time
-of writing, slack among them (setup +13.2 ps at SS, hold +5.8 ps at FF, in
-both modes at every corner), with routing, levels, goals, faults and
-record still running; no engine verdict of r27 is quoted here. The targets
-table gives r26's and r27's figures.
+**The layout of the mended RTL (r26) is signed off at both levels.** In
+r26 (`runs/r26_gate_skew.rst`) `csi_lane` gives SIGNOFF PASS (25 checks,
+setup +52.4 ps at SS and hold +12.3 ps at FF in function; in shift, with
+every flop timed, setup +4,575.0 ps at SS and hold +12.3 ps at FF). The
+engine is routed with 0 violations: the global route stage delays a clock
+gate whose enable misses by buffers ahead of its clock pin (478c8e2). Its
+own checks pass (scan shift, reset, layout figures, idle power 8.93%, and
+the `clk` spread, 44.7 ps at SS, 43.2 at TT, 48.5 at FF). Its sign-off
+with the shift constraints of 3fe3129 (r27, `runs/r27_shift_case.rst`)
+gives SIGNOFF PASS (28 checks; lock, frozen, antenna, rebuilt, faults and
+record not applicable in that clone): setup +13.2 ps at SS and hold
++5.8 ps at FF, in both modes at every corner, with every flop timed in
+shift. The layout stages of r26 ran in a clone with reused stage
+databases (`runs/r26_gate_skew.rst`, How it ran), not from an empty build
+folder as r22 did. Flat timing was not rerun with the shift commands now
+in `scripts/flat_sta.tcl`. The targets table gives r26's and r27's
+figures.
 
 RTL freeze: the RTL is frozen at a4a686d. Its changes since 0adba9c are
 the three mends above, each answering a failing test. Earlier changes
