@@ -256,9 +256,8 @@ the crossings to 179 gate SE pins without a bound, and timed against
 (r26). In the flat sessions clocks then pass the gates, the scan paths are
 timed at the 10 ns shift period, and the function paths into D are timed
 there as well. These only add checks, so a shift session can fail on them
-but not hide a scan path. The flat sessions with these commands were last
-run on r26 with the shift file of fb328c5, which held the same commands,
-and passed; they have not been run since the commands moved here.
+but not hide a scan path. The flat sessions with these commands pass on r26
+(d7cf10a, ``runs/r27_shift_case.rst``).
 
 The two unconstrained endpoints in func mode are the first stages of the
 reset synchronizers. Outside the flow mode ``rst_n`` and ``hresetn`` have no

@@ -39,9 +39,11 @@ Runs
   (no locked files in that clone), frozen, antenna, rebuilt, faults and
   record. ``--record`` wrote its 16 figures to ``signoff.csv``.
 
-Not run
-=======
+Flat timing
+===========
 
-Flat timing (``scripts/flat_sta.sh``) was not rerun after 53027a9 moved
-the shift commands of fb328c5 into its own sessions; its last figures are
-r26's with those commands in the shift file.
+15:19, ``scripts/flat_sta.sh`` at d7cf10a on r26's layouts, with the shift
+commands now in its own sessions: all four sessions pass. func setup
++13.2 ps SS, hold +5.8 ps FF; shift setup +212.4 ps SS, +432.3 FF, hold
++11.0 ps SS, +5.8 FF; across the lane pins setup +86.4 ps SS (func) and
+hold +10.6 ps FF.

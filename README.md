@@ -95,7 +95,7 @@ report, a review or a failing test, written in its commit.
 | Idle power | <= 12% of full load | 8.93% (4.794 of 53.684 mW) on the routed engine and lanes with their SPEF | `scripts/idle_power.py`, r26 |
 | Flops behind clock gates | >= 92% | 96.9% (routed engine and lanes) | `scripts/layout_figures.py`, r26 |
 | Scan chains | every chain shifts | lane 2 chains and engine 8 chains pass on the routed netlists (`final.v`) | `scripts/scan_shift.py`, r26 |
-| Flat timing | both levels' routed netlists and SPEF, SS and FF, both modes | all four sessions pass with the shift commands that `scripts/flat_sta.tcl` now adds (then in the shift file of fb328c5): func setup +13.2 ps SS, hold +5.8 ps FF; shift setup +212.4 ps SS, hold +5.8 ps FF; not rerun since 53027a9 | `scripts/flat_sta.sh`, r26 |
+| Flat timing | both levels' routed netlists and SPEF, SS and FF, both modes | all four sessions pass: func setup +13.2 ps SS, hold +5.8 ps FF, across the lane pins setup +86.4 ps SS and hold +10.6 ps FF; shift setup +212.4 ps SS, hold +5.8 ps FF | `scripts/flat_sta.sh` at d7cf10a, r26 |
 | Clock spread | `clk` registers within 50 ps at SS (closure goal) | engine 44.7 ps at SS, 43.2 TT, 48.5 FF: passes | `scripts/clock_figures.sh`, r26 |
 | Reset to known outputs | no unknown control output | pass | `scripts/xcheck.sh`, r26 |
 | Gate-level bench | the bench on synthesized and routed netlists | engine 20 of 20 runs pass; lane 8 of 8 | r22 (`make signoff`) |
