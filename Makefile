@@ -313,7 +313,9 @@ ci: model bench ci-flow early
 # own checks of what sign-off does not measure. Every step runs; the target
 # fails at the end if any of them failed. Each level's sign-off run starts
 # as soon as its GDS exists, so the lane's runs while the engine is routed
-# (make -j3). The own checks run side by side, each into its own log under
+# (make -j3). The own checks start once both sign-off runs have ended,
+# since the engine's sign-off run and the heavier own checks together do
+# not fit in 48 GB. They run side by side, each into its own log under
 # build/checks, which is printed in order once all have ended: run one by
 # one they took about 1 h 40 min, most of it in Verilator builds of the
 # routed engine.
@@ -328,7 +330,9 @@ clock_figures_CHECK := bash scripts/clock_figures.sh build/checks/clocks
 idle_power_CHECK := python3 scripts/idle_power.py --target both --out build/checks/power
 
 .PHONY: signoff signoff-runs own-checks $(foreach level,$(LEVELS),signoff-$(level))
-signoff: signoff-runs own-checks
+signoff:
+	@status=0; $(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 signoff-runs: $(foreach level,$(LEVELS),signoff-$(level))
 
