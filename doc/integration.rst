@@ -286,11 +286,10 @@ What is left inside is the period less the budget and the setup
 uncertainty (27 ps on ``clk``, 75 ps on ``hclk``). Every input is driven by
 a ``BUFx4_ASAP7_75t_R`` and every output sees 10 fF, and every cell and
 net carries 5% OCV. ``test_mode`` and ``scan_en`` are static and are held
-at 0 in function. In shift ``test_mode`` is held at 1, and ``scan_en`` is
-timed as a tester input while the SE pins of the scan flops are held at 1,
-because a clock gate with its SE pin held at 1 would pass no clock in
-OpenSTA. ``scan_en`` has the tester's budget against both clocks, and each
-clock gate's SE path is timed against the gate's own clock. ``rst_n`` and ``hresetn`` are bounded
+at 0 in function. In shift both are held at 1 on their ports. Sign-off
+times the registers behind the clock gates held open; plain OpenSTA passes
+no clock through an ICG whose SE pin is held at 1, so there those
+registers go untimed (see Hand-off views). ``rst_n`` and ``hresetn`` are bounded
 only inside, to 900 ps from the pin to their synchronizers, with no hold
 check. The budgets apply to both instances alike.
 
@@ -436,8 +435,13 @@ views session reads each mode file on the routed engine with its SPEF at
 SS and writes the result with ``write_sdc``. Every port budget then names
 the register it counts from (``-reference_pin``), the one whose clock
 arrival is nearest the mean. These files are for timing the engine's own
-netlist. The shift file holds the SE pin of every scan flop at 1 and leaves
-``scan_en`` free, so that clocks pass the clock gates in OpenSTA as well.
+netlist. The shift file holds ``test_mode`` and ``scan_en`` at 1 on their
+ports. The sign-off tool times the registers behind the clock gates held
+open, but plain OpenSTA (``sta``, ``openroad``) does not: it passes no
+rising edge through an ICG whose SE pin is held at 1. To time shift in
+OpenSTA, release ``scan_en``, hold the SE pins of the scan flops (``SDFH*``)
+at 1 instead, and give ``scan_en`` the tester's budget against each shift
+clock, as the shift sessions of ``scripts/flat_sta.tcl`` do.
 
 Liberty models
 --------------

@@ -364,14 +364,20 @@ File                           Mode    Test pins
 =============================  ======  =====================================================
 ``csi_engine.sdc``             flow    ``test_mode`` and ``scan_en`` free
 ``csi_engine_func.sdc``        func    both held at 0
-``csi_engine_shift.sdc``       shift   ``test_mode`` and the scan flops' SE pins at 1,
-                                       ``scan_en`` free against both clocks, both
-                                       clocks at 10 ns
+``csi_engine_shift.sdc``       shift   ``test_mode`` and ``scan_en`` at 1, both clocks
+                                       at 10 ns; plain OpenSTA then times no register
+                                       behind a clock gate (see below the table)
 ``csi_lane.sdc``               flow    free
 ``csi_lane_func.sdc``          func    both held at 0
 ``csi_lane_shift.sdc``         shift   ``test_mode`` and the scan flops' SE pins at 1,
                                        ``scan_en`` free, clock at 10 ns
 =============================  ======  =====================================================
+
+Sign-off times the registers behind the engine's clock gates held open in
+shift. Plain OpenSTA passes no rising edge through an ICG whose SE pin is
+held at 1, so an OpenSTA session must release ``scan_en``, hold the scan
+flops' SE pins at 1 and give ``scan_en`` the tester's budget against each
+shift clock, as the shift sessions of ``scripts/flat_sta.tcl`` do.
 
 The lane's views are written in a fifth mode, ``views``, which is ``func``
 without the input driving cell. ``write_timing_model`` would otherwise add
