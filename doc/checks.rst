@@ -289,27 +289,26 @@ copy of the lane's ``place.v``.
 What is not checked
 ===================
 
-* The flat run last ran on the routed netlists and flow SPEF of r19
-  (``runs/r19_clean_run.rst``), at commit 3b2c3bf, and all four sessions
-  passed. Every net with a load was annotated (1,797 drivers have no
-  load). The shift sessions, which leave ``scan_en`` free, counted 19,556
-  unconstrained endpoints, the SE pins. Flat func hold at FF (+1.9 ps) is
-  1.5 ps worse than sign-off's, which times the lanes by their Liberty
-  views.
+* The flat run last ran in r28's ``make signoff`` (``runs/r28_clean_run.rst``),
+  on the routed netlists and flow SPEF, and all four sessions passed.
+  Every net with a load was annotated (1,829 drivers have no load). The
+  first flops of the two pin reset synchronizers are unconstrained in
+  every session, and in shift so are the lane reset register and the two
+  reset synchronizers of the register block (2 and 5 endpoints, listed in
+  each session's ``_unconstrained.txt``).
 
   ==========  =========  =========  ======================  ======================  ======
   Session     Setup ps   Hold ps    Setup across lane pins  Hold across lane pins   Result
   ==========  =========  =========  ======================  ======================  ======
-  func slow   +3.1       +26.2      +67.4                   +63.7                   PASS
-  shift slow  +188.4     +26.2      +5,486.8                +63.7                   PASS
-  func fast   +209.3     +1.9       +405.2                  +13.8                   PASS
-  shift fast  +453.5     +3.4       +5,671.3                +13.8                   PASS
+  func slow   +13.2      +11.0      +86.4                   +57.2                   PASS
+  shift slow  +212.4     +11.0      +3,990.1                +57.2                   PASS
+  func fast   +237.8     +5.8       +416.5                  +10.6                   PASS
+  shift fast  +432.3     +5.8       +4,740.1                +10.6                   PASS
   ==========  =========  =========  ======================  ======================  ======
 
-* The layout figures last ran on the routed databases of r19: starting
-  utilization 54.0% (engine) and 60.0% (lane), SLVT share 28.4% (41,153
-  of 144,937 cells), 96.9% of flops behind clock gates (18,764 of
-  19,359), all passing.
+* The layout figures last ran in r28: starting utilization 54.0% (engine)
+  and 60.0% (lane), SLVT share 29.4% (43,461 of 147,854 cells), 96.9% of
+  flops behind clock gates (18,764 of 19,360), all passing.
 * The fakeram views exist at the typical corner only. The flat run times
   them with the constraints' 10% derate at both corners, so every path
   into or out of an SRAM is an estimate.

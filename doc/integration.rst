@@ -20,13 +20,12 @@ whole rows of 0.27 um and the width up to whole sites of 0.054 um, and adds
 lane column plus 16 um, which with two lanes of 61.02 um and a 14 um
 channel is 152.04 um, so at two lanes the 1.5:1 shape sets the height.
 
-For the floorplan of r12, the cells took 11,694 um2 and the macros 20,649
-um2 (Layout figures and flat timing, Layout figures). That gives 59,894 um2
-of core, 199.82 um of height at 1.5:1, rounded to 741 rows, so the core is
-299.376 x 200.07 um and the die 301.536 x 202.23 um (60,980 um2 in r12's
-sign-off). With the RTL of the current freeze, r19's floorplan took 11,791
-um2 of cells and 20,602 um2 of macros, and its core is 299.862 x 200.07 um
-and its die 302.022 x 202.23 um (61,077.9 um2 in r19's sign-off). The outline goal of
+In r28, the run behind these notes (``runs/r28_clean_run.rst``), the
+floorplan stage counted 11,776.9 um2 of cells and 20,602.4 um2 of macros
+(Layout figures and flat timing, Layout figures). That gives 59,962 um2
+of core, 199.94 um of height at 1.5:1, rounded up to 741 rows, so the core
+is 299.754 x 200.07 um and the die 301.914 x 202.23 um (61,056.1 um2 in
+r28's sign-off). The outline goal of
 sign-off holds the die to 61,600 um2 at most.
 
 Each instance may be placed at R0, MX, MY or R180. A quarter turn is not
@@ -58,17 +57,17 @@ and the chip must take them from the abstract of the run it integrates.
 ===============================================  ====  ======  =====  ==============================================
 Ports                                            Pins  Edge    Layer  Range along the edge
 ===============================================  ====  ======  =====  ==============================================
-``re_*``, ``ch_*`` (``ch_ready`` included)       205   west    M4     whole edge, in r12 ``re_*`` 0.7 to 104.7 um
-                                                                      and ``ch_*`` 93.7 to 195.0 um
-``rpt_*`` (``rpt_ready`` included)               67    east    M4     whole edge, in r12 64.6 to 129.3 um
+``re_*``, ``ch_*`` (``ch_ready`` included)       205   west    M4     whole edge, in r28 ``re_*`` 0.7 to 102.9 um
+                                                                      and ``ch_*`` 103.8 to 196.8 um
+``rpt_*`` (``rpt_ready`` included)               67    east    M4     whole edge, in r28 69.1 to 129.3 um
 ``ahb_*``, ``hclk``, ``hresetn``                 88    north   M5     from 2 um east of ``ram_smp1`` to the east
                                                                       end of the core
 ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,  20    south   M5     from 2 um east of ``ram_nest1`` to the west
 ``scan_in``, ``scan_out``                                             side of ``lane_0``
 ===============================================  ====  ======  =====  ==============================================
 
-The 380 signal pins are the 380 port bits of the netlist. The r12 figures
-are from its gpl stage and count from the south end of the edge.
+The 380 signal pins are the 380 port bits of the netlist. The r28 figures
+are from its routed DEF and count from the south end of the edge.
 
 Layers, keep-outs and halo
 ==========================
@@ -120,13 +119,12 @@ maximum M6 width (M6.W.2) in r12.
 
 The static drop allowed inside the macro is 2.5% of the supply (17.5 mV),
 the engine grid's share of a 3% budget of which the lanes keep 0.5%.
-Whatever the chip's grid loses before the straps comes on top. The latest
-recorded figure is 1.72% (12.07 mV) from the sign-off run of r19, on the
-current grid with 0.6 um M8 straps, fed over the 14 pin shapes of each
+Whatever the chip's grid loses before the straps comes on top. r28's
+sign-off run gives 1.73% (12.08 mV), fed over the 14 pin shapes of each
 supply on M9 with ideal supplies there.
 
-The r19 sign-off run also gives 92.44 mW per instance at TT on the
-workload, of which 84.34 mW is in the lanes and SRAMs. The SRAMs are taken
+The same run gives 92.78 mW per instance at TT on the workload, of which
+84.34 mW is in the lanes and SRAMs. The SRAMs are taken
 at 4.5 mW per 256x128, 2 mW per 128x64 and 3 mW for the 256x64 in the power
 and drop figures. These are estimates, because the kit's SRAM models are
 abstract and carry typical timing only.
@@ -185,35 +183,33 @@ pin is the insertion delay that the chip's tree must allow for. Either the
 chip's tree delivers the edge to the ``clk`` pin early by that delay,
 relative to the chip flops that talk to the instance, or the chip's side of
 every budget shrinks by it. These figures are from the hand-off views of
-the routed engine of r22, the release rehearsal
+the routed engine of r28
 (``scripts/check_engine_model.sh``, which names each reference register),
 late and early at each corner, without OCV derates:
 
 =======  ==================================  ==================================
 Corner   ``clk`` reference, late / early ps  ``hclk`` reference, late / early ps
 =======  ==================================  ==================================
-SS       703.4 / 689.6                       163.7 / 157.9
-TT       544.4 / 531.9                       124.7 / 120.7
-FF       454.4 / 445.5                       103.4 / 100.5
+SS       672.1 / 651.8                       145.7 / 140.2
+TT       512.0 / 498.1                       111.2 / 107.5
+FF       423.0 / 412.5                       92.4 / 89.7
 =======  ==================================  ==================================
 
-The reference registers are ``chq/ch_state[0]`` at SS,
-``regen/x2_next[18]`` at TT and ``chq/entry[2][41]`` at FF for ``clk``, and
-registers of the AHB register block for ``hclk``
-(``regs/done_toggle_sync/chain[1]`` at SS, ``regs/discarded[7]`` at TT and
-FF). r22's final stage reports these arrivals at all registers on its
+The reference registers are ``report/u_sums/word_sum[3][62]`` at SS,
+``canc/base[0][67]`` at TT and ``whiten/chan_re[2][9]`` at FF for ``clk``,
+and registers of the AHB register block for ``hclk``
+(``regs/set_diag_load[14]`` at SS, ``regs/set_sample[21]`` at TT and
+``regs/debug_data[21]`` at FF). r28's final stage reports these arrivals at all registers on its
 extraction:
 
 =======  =========  ==================  ======  ==================  ======
 Clock    Registers  Late (SS) ps        Spread  Early (FF) ps       Spread
 =======  =========  ==================  ======  ==================  ======
-clk      11,650     703.2 to 770.6      67.5    383.4 to 452.0      68.5
-hclk     227        159.4 to 176.0      16.6    85.0 to 98.5        13.5
+clk      11,651     683.9 to 728.6      44.7    367.7 to 413.2      45.5
+hclk     227        148.5 to 156.2      7.7     79.4 to 87.5        8.1
 =======  =========  ==================  ======  ==================  ======
 
-r19's sign-off run puts the mean ``clk`` arrival at the port registers at
-697.0 ps at SS, 538.6 ps at TT and 450.2 ps at FF, and the mean ``hclk``
-arrival at 161.0, 122.8 and 102.0 ps. The two instances have the same insertion delay, and
+The two instances have the same insertion delay, and
 the skew between their ``clk`` pins is the chip's, since no path inside the
 macro joins them.
 
@@ -318,12 +314,13 @@ every flop sees the shift clock. SRAM chip enables are held low while
 ``scan_en`` are static in functional use and must be tied low, or driven
 low by the test controller.
 
-The chains below are those stitched in r16 for the RTL of 0adba9c. The
-routed engine of r12, with 2,710-flop chains, passed the scan shift check
-on every chain in 5,484 shift cycles. r16 has not been checked yet. The
-lane segments head chains 0 to 3. Every chain is of even length except
-chain 7, so chains 0 to 6 return their pattern as it went in, although the
-scan flops invert at every stage, and chain 7 returns it inverted.
+The chains below are those of r28's routed netlist. It is byte for byte
+the netlist of r26, on which the scan shift check passed every chain in
+5,532 shift cycles (Scan and test, Scan shift check). The check did not
+run to its end in r28. The lane segments head chains 0 to 3. The scan flops
+invert at every stage, so chains 0 to 5, which have an even number of
+inversions, return their pattern as it went in, and chains 6 and 7 return
+it inverted.
 
 =====  ========  ============================================  ======
 Chain  Clock     Contents, from ``scan_in``                    Flops
@@ -334,7 +331,7 @@ Chain  Clock     Contents, from ``scan_in``                    Flops
 3      ``clk``   ``lane_1`` chain 1 (1,870), then core flops   2,734
 4      ``clk``   core flops                                    2,734
 5      ``clk``   core flops                                    2,734
-6      ``clk``   core flops                                    2,728
+6      ``clk``   core flops                                    2,729
 7      ``hclk``  every ``hclk`` flop                           227
 =====  ========  ============================================  ======
 
@@ -384,7 +381,7 @@ the final or GDS stage, the engine's SDC files, the lane's timing views or
 its own script change. The views are build products and are not
 committed. The lane's own views (``make views-csi_lane``) are inputs here
 and are not handed off. The target runs six openroad sessions one after
-the other, which took about 2 minutes and 2.2 GB each on this engine.
+the other, which took 677 s in all and at most 2.3 GB in r28.
 
 ======================  ===============================  =========  ==========================================
 View                    File                             Target     Checked against
@@ -403,7 +400,7 @@ Liberty, early          ``csi_engine_ss_early.lib`` ...  ``views``  ``scripts/ch
 Abstract
 --------
 
-The abstract is ``write_abstract_lef``'s, 301.536 by 202.23 um in r12,
+The abstract is ``write_abstract_lef``'s, 301.914 by 202.23 um in r28,
 with its obstructions replaced. The plain abstract lists every shape, the
 M8/M9 grid and the cells' implant layers among them, so we keep one
 whole-die obstruction on each of M1 to M7 and none above. The parent can
@@ -416,7 +413,7 @@ Netlists and parasitics
 
 ``csi_engine.v`` is the final stage's ``final.v``. ``csi_engine_pg.v`` is
 written from the same database with VDD and VSS on every instance and
-holds the same 871,407 instances, fillers and taps included.
+holds the same 871,156 instances in r28, fillers and taps included.
 
 ASAP7 has one set of extraction rules, so there is one extraction. The
 three SPEF files are the final stage's extraction copied under each
@@ -571,31 +568,30 @@ A model folder without the SDC, a corner without its model and an unknown
 corner each stop the script with FAIL before any timing is run. A figure
 line that cannot be parsed also fails, but no such line has been forced.
 
-Results on the routed engine of r22, the release rehearsal
-(``runs/r22_clean_run.rst``), with the views built by ``make views`` in
-that run's clone (727 s, three model sessions among them) and then
-``scripts/check_engine_model.sh`` (370 s): all 42 checks pass and the
-script exits with 0. The largest difference is +7.6 ps, on ``rpt_*``
-output setup at SS. The figures are those of r21's views to the tenth of
-a picosecond. Model against flat without derates, in ps:
+Results on the routed engine of r28 (``runs/r28_clean_run.rst``), with
+the views built by ``make views`` in that run's clone (677 s, three model
+sessions among them) and then ``scripts/check_engine_model.sh`` (469 s):
+all 42 checks pass and the script exits with 0. The largest difference is
+-5.6 ps, on ``rpt_*`` output hold at SS. Model against flat without
+derates, in ps:
 
 =================  =====  =============  =============  =============
 Group              Check  SS             TT             FF
 =================  =====  =============  =============  =============
-``re_*``           setup  161.0 / 160.9  270.5 / 270.3  330.0 / 329.5
-``re_*``           hold   134.9 / 136.3  87.9 / 86.2    62.8 / 60.4
-``ch_*`` inputs    setup  173.6 / 173.5  278.5 / 278.3  335.2 / 334.7
-``ch_*`` inputs    hold   186.8 / 185.6  118.8 / 118.5  74.9 / 75.1
-``ch_ready``       setup  239.3 / 234.3  309.2 / 306.2  345.8 / 344.0
-``ch_ready``       hold   203.8 / 208.2  143.1 / 145.8  106.8 / 108.5
-``rpt_ready``      setup  141.4 / 140.2  232.1 / 231.1  283.9 / 282.9
-``rpt_ready``      hold   155.9 / 156.2  98.7 / 99.3    65.7 / 66.3
-``rpt_*`` outputs  setup  61.9 / 54.3    171.1 / 166.0  229.6 / 226.8
-``rpt_*`` outputs  hold   131.1 / 136.8  86.3 / 90.1    59.6 / 62.4
-AHB inputs         setup  725.9 / 726.1  858.7 / 858.4  931.9 / 931.4
-AHB inputs         hold   49.0 / 48.2    31.4 / 31.1    20.4 / 20.5
-AHB outputs        setup  707.2 / 702.2  885.0 / 882.0  974.8 / 972.9
-AHB outputs        hold   139.3 / 143.7  95.1 / 97.8    69.6 / 71.4
+``re_*``           setup  144.5 / 144.4  261.0 / 260.8  322.3 / 321.9
+``re_*``           hold   158.4 / 162.9  103.9 / 103.8  72.3 / 71.3
+``ch_*`` inputs    setup  144.0 / 143.9  264.7 / 264.5  327.9 / 327.4
+``ch_*`` inputs    hold   171.3 / 170.2  108.0 / 107.8  68.3 / 68.4
+``ch_ready``       setup  244.8 / 239.8  307.2 / 304.3  341.8 / 339.9
+``ch_ready``       hold   205.4 / 209.8  147.6 / 150.2  112.9 / 114.7
+``rpt_ready``      setup  137.0 / 135.9  235.5 / 234.6  289.1 / 288.3
+``rpt_ready``      hold   166.6 / 167.0  105.7 / 106.2  72.1 / 72.6
+``rpt_*`` outputs  setup  96.4 / 91.4    191.7 / 188.8  246.7 / 244.7
+``rpt_*`` outputs  hold   128.8 / 134.5  86.3 / 90.1    62.1 / 64.9
+AHB inputs         setup  787.2 / 787.0  905.9 / 905.5  970.7 / 970.4
+AHB inputs         hold   54.2 / 53.6    35.7 / 35.5    24.2 / 24.0
+AHB outputs        setup  714.4 / 709.7  896.5 / 893.5  987.7 / 985.5
+AHB outputs        hold   141.4 / 145.4  96.7 / 99.3    70.2 / 72.2
 =================  =====  =============  =============  =============
 
 On r17's views, before the early models, the check failed 5 of the 42
@@ -617,44 +613,22 @@ before any timing is run.
 Open items of sign-off
 ======================
 
-The views were built by ``make views`` and checked by
-``scripts/check_engine_model.sh`` on the routed engine of r21
-(``runs/r21_engine_eco.rst``): 42 of 42 checks pass, the largest
-difference +7.6 ps on ``rpt_*`` output setup at SS. The insertion delays
-and the model-against-flat tables above are those of r22, whose netlist
-and DEF are r21's. r21's sign-off run
-gives SIGNOFF PASS with 29 checks, among them setup (+3.1 ps at SS) and
-hold (+3.4 ps at FF) in both modes at every corner, clock slew (30.6 ps
-at TT), electrical, routing, DRC, LVS, IR drop (1.72%), equivalence, the
-rtl check and size. The
-items below stay open, each with the figure of the latest run that
-measured it.
+These notes describe the layout of r28 (``runs/r28_clean_run.rst``), one
+``make -j3 signoff`` from an empty build folder. Its views were built by
+``make views`` and checked by ``scripts/check_engine_model.sh`` in the
+same clone: 42 of 42 checks pass, the largest difference -5.6 ps on
+``rpt_*`` output hold at SS. r28's sign-off run gives SIGNOFF PASS with 29 checks, among them
+setup (+13.2 ps at SS) and hold (+5.8 ps at FF) in both modes at every
+corner with every flop timed in shift, clock slew (56.9 ps at TT),
+electrical, routing, DRC, LVS, IR drop (1.73%), equivalence, the rtl
+check and size. Its own checks pass the flat timing with both lanes in
+all four sessions (setup +13.2 ps at SS and hold +5.8 ps at FF in
+function, +86.4 ps and +10.6 ps across the lane pins) and the clock
+figures (``clk`` registers within 44.7 ps at SS). The engine's scan shift
+and idle power checks did not run to their end in r28. On r26's
+netlists and DEF, which r28 repeats byte for byte, every chain shifts
+(the table under Test) and the engine idles at 8.93% of its full load.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 40
-
-   * - Item
-     - Latest figure
-     - What it means for the chip
-   * - Clock spread
-     - ``clk`` registers over 67.5 ps at SS on r21's extraction (74.3 ps
-       at TT, 76.9 ps at FF), against a goal of 50 ps; sign-off's clock
-       checks pass.
-     - Inside the macro. The spread grows from 55.5 ps on global routes
-       to 67.5 ps once routed; the two tails (143 registers early, 104
-       late) are named in the run record.
-   * - Repair of the routed engine
-     - r21's eco stage met hold with 57 Vt swaps and mended r19's slew
-       miss with one buffer, rerouting 13 nets in one round with 0
-       violations from the router and from its checker. A repair with many
-       buffers has not been run on the engine.
-     - None at the pins while the repairs stay this small.
-   * - Flat timing with both lanes
-     - Passes in all four sessions on r21's layouts: setup +3.1 ps at SS,
-       hold +3.1 ps at FF, across the lane pins +67.8 ps setup at SS and
-       +13.9 ps hold at FF in function (``scripts/flat_sta.sh``).
-     - None at the pins.
-
-Outside sign-off, no ATPG or capture simulation has been run. The Runs
+Outside sign-off, no ATPG or capture simulation has been run, and the
+macro has not been placed mirrored or beside a second instance. The Runs
 page records what each run measured.

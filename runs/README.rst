@@ -5,7 +5,7 @@ Runs
 Every flow run that decided something, in order. r05 ran the RTL of commit
 42ace73, r06 that of f5e3ecd, r07 a fresh clone of aaf10db, and r08 to r11
 the RTL of 5f53337 (unchanged since 5f6ba9e), as did r12 and r13. r14 to r17
-ran the RTL of 0adba9c, the new freeze, and so did r18 to r23. r24 to r27
+ran the RTL of 0adba9c, the new freeze, and so did r18 to r23. r24 to r28
 ran the RTL of a4a686d. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty, hold
 at the fast corner, both with ideal clocks until a clock tree exists and on extracted
@@ -82,15 +82,19 @@ r26    csi_engine  global route      +15.2    0          +13.3      0           
 r26    csi_engine  final             +13.2    0          +5.8       0         0      34,103 (57%)     ``r26_gate_skew.rst``, routed, clk spread 44.7 ps SS
 r26    csi_engine  sign-off                                                                           ``r26_gate_skew.rst``, SIGNOFF FAIL at fb328c5 (exceptions, constrained: shift scan_en crossings); stopped at landing
 r27    csi_engine  sign-off          +13.2    0          +5.8       0         0      34,103 (57%)     ``r27_shift_case.rst``, r26's layout, shift file of 3fe3129, SIGNOFF PASS (record)
+r28    csi_lane    sign-off          +52.4    0          +12.3      0         0      3,979 (64%)      ``r28_clean_run.rst``, fresh clone, empty build folder, SIGNOFF PASS (record), lock checked
+r28    csi_engine  global route      +15.2    0          +13.3      0                34,103 (57%)     ``r28_clean_run.rst``, r26's log line for line, 3,934 hold buffers
+r28    csi_engine  sign-off          +13.2    0          +5.8       0         0      34,103 (57%)     ``r28_clean_run.rst``, fresh clone, empty build folder, r26's netlist and DEF, SIGNOFF PASS (record), lock checked
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening
 unit, the canceller and the lane are in ``unit_trial_synthesis.rst``.
 
-``csi_engine_final.png`` is the routed engine of r26,
+``csi_engine_final.png`` is the routed engine of r28 (byte for byte
+the picture of r26, whose DEF r28 repeats),
 ``csi_engine_place.png`` the placed engine of r11,
 ``csi_lane_place.png`` the placed lane of r05 and ``csi_lane_final.png``
 the routed lane of r08, written by ``make runs/LEVEL_place.png`` and
 ``make runs/LEVEL_final.png``. ``signoff.csv`` holds the figures of the
-last recorded sign-off run of each level (lane r25, engine r27), written by ``signoff run
+last recorded sign-off run of each level (r28 at both), written by ``signoff run
 --record``.
