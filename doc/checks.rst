@@ -289,8 +289,9 @@ copy of the lane's ``place.v``.
 What is not checked
 ===================
 
-* The flat run last ran in r28's ``make signoff`` (``runs/r28_clean_run.rst``),
-  on the routed netlists and flow SPEF, and all four sessions passed.
+* The flat run last ran in r28's second ``make own-checks``
+  (``runs/r28_clean_run.rst``), on the routed netlists and flow SPEF, and
+  all four sessions passed, with the same figures as in its first.
   Every net with a load was annotated (1,829 drivers have no load). The
   first flops of the two pin reset synchronizers are unconstrained in
   every session, and in shift so are the lane reset register and the two

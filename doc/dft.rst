@@ -224,6 +224,16 @@ are 2,710 flops long, 6 is 2,704 and 7 (``hclk``) 230, none inverted, in
 database, which equals ``final.v`` statement for statement apart from the
 filler cells, passed the same way.
 
+The routed netlists of r28 (``runs/r28_clean_run.rst``), the run from an
+empty build folder, pass every chain. The engine's ``final.v`` (sha256
+40db6194a658) has chains 0 to 5 of 2,734 flops, none inverted, chain 6
+of 2,729 and chain 7 (``hclk``) of 227, both inverted, in 5,532 shift
+cycles. The Icarus simulation took 2,846 s and the script 2,855 s at
+3.8 GB. The lane's ``final.v`` has chain 0 of 1,871 flops, inverted, and
+chain 1 of 1,870, not inverted. Both results come from the second
+``make own-checks`` in r28's clone and build folder, at d686b09. The
+first had been stopped before the engine's simulation ended.
+
 The lane fails on a real fault of the stitched netlist. The lane's
 ``scan_out`` ports were tied low in the RTL, which left a ``TIELOx1`` and
 two ``BUFx2`` (``_4245_`` and ``_4246_``) on the nets ``scan_out[0]`` and

@@ -314,10 +314,9 @@ every flop sees the shift clock. SRAM chip enables are held low while
 ``scan_en`` are static in functional use and must be tied low, or driven
 low by the test controller.
 
-The chains below are those of r28's routed netlist. It is byte for byte
-the netlist of r26, on which the scan shift check passed every chain in
-5,532 shift cycles (Scan and test, Scan shift check). The check did not
-run to its end in r28. The lane segments head chains 0 to 3. The scan flops
+The chains below are those of r28's routed netlist, on which the scan
+shift check passes every chain in 5,532 shift cycles (Scan and test,
+Scan shift check). The lane segments head chains 0 to 3. The scan flops
 invert at every stage, so chains 0 to 5, which have an even number of
 inversions, return their pattern as it went in, and chains 6 and 7 return
 it inverted.
@@ -624,10 +623,11 @@ electrical, routing, DRC, LVS, IR drop (1.73%), equivalence, the rtl
 check and size. Its own checks pass the flat timing with both lanes in
 all four sessions (setup +13.2 ps at SS and hold +5.8 ps at FF in
 function, +86.4 ps and +10.6 ps across the lane pins) and the clock
-figures (``clk`` registers within 44.7 ps at SS). The engine's scan shift
-and idle power checks did not run to their end in r28. On r26's
-netlists and DEF, which r28 repeats byte for byte, every chain shifts
-(the table under Test) and the engine idles at 8.93% of its full load.
+figures (``clk`` registers within 44.7 ps at SS). Every chain shifts
+(the table under Test) and the engine idles at 8.93% of its full load,
+in the second ``make own-checks`` of r28's clone and build folder, which
+ran all seven own checks to their end after the first had been stopped.
+No item of sign-off is open.
 
 Outside sign-off, no ATPG or capture simulation has been run, and the
 macro has not been placed mirrored or beside a second instance. The Runs

@@ -165,6 +165,8 @@ Idle lane    routed lane of r17                            13.677 mW    0.168 mW
 Idle engine  routed engine and lanes of r17, with SPEF     52.142 mW    4.506 mW  8.64%    e317028
 Idle lane    routed lane of r21                            13.678 mW    0.168 mW  1.23%    7a4daf2
 Idle engine  routed engine and lanes of r21, with SPEF     52.003 mW    4.727 mW  9.09%    7a4daf2
+Idle lane    routed lane of r28                            13.679 mW    0.168 mW  1.23%    d686b09
+Idle engine  routed engine and lanes of r28, with SPEF     53.684 mW    4.794 mW  8.93%    d686b09
 ===========  ============================================  ===========  ========  =======  ==========
 
 Every lane run covered 9.30 us of full load (10,294 core cycles) and 3.62 us
@@ -194,6 +196,18 @@ are the nine SRAMs at the specification's estimates (marked as
 estimates), 13.45 and 13.47 mW the two lanes (4.22 mW of each in its
 clock tree), 12.63 mW the engine's clock tree and 12.45 mW its other
 cells at TT.
+
+The r28 rows are on the layouts of the run from an empty build folder
+(``runs/r28_clean_run.rst``), from the second ``make own-checks`` in its
+clone and build folder, at d686b09 with no uncommitted change. The
+script took 3,271 s beside the other six checks. Every pin had activity from the dump (503,509 in the
+engine run, 91,216 in the lane run), over the same windows as r17. The
+full-load case of the engine with its lanes read 82.68 mW at TT and
+79.52 mW at SS, of which 29.0 mW are the nine SRAMs at the
+specification's estimates, 13.45 and 13.47 mW the two lanes (4.22 mW of
+each in its clock tree), 14.20 mW the engine's clock tree and 12.56 mW
+its other cells at TT. The same script gave the same ratios on r26's
+layouts, whose netlists and DEF r28 repeats byte for byte.
 
 The routed engine of r19 (``runs/r19_clean_run.rst``) was not measured
 either: the script was stopped in its two Verilator builds, about 25

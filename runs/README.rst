@@ -84,7 +84,7 @@ r26    csi_engine  sign-off                                                     
 r27    csi_engine  sign-off          +13.2    0          +5.8       0         0      34,103 (57%)     ``r27_shift_case.rst``, r26's layout, shift file of 3fe3129, SIGNOFF PASS (record)
 r28    csi_lane    sign-off          +52.4    0          +12.3      0         0      3,979 (64%)      ``r28_clean_run.rst``, fresh clone, empty build folder, SIGNOFF PASS (record), lock checked
 r28    csi_engine  global route      +15.2    0          +13.3      0                34,103 (57%)     ``r28_clean_run.rst``, r26's log line for line, 3,934 hold buffers
-r28    csi_engine  sign-off          +13.2    0          +5.8       0         0      34,103 (57%)     ``r28_clean_run.rst``, fresh clone, empty build folder, r26's netlist and DEF, SIGNOFF PASS (record), lock checked
+r28    csi_engine  sign-off          +13.2    0          +5.8       0         0      34,103 (57%)     ``r28_clean_run.rst``, fresh clone, empty build folder, r26's netlist and DEF, SIGNOFF PASS (record), lock checked, all seven own checks pass
 =====  ==========  ================  =======  =========  =========  ========  =====  ===============  =========================================
 
 The unit-level trial syntheses that led to the reworks of the whitening

@@ -90,25 +90,49 @@ Own checks
 ==========
 
 ``make signoff`` started the own checks side by side at 21:56 UTC, once
-both sign-off runs had ended (wall time, peak memory):
+both sign-off runs had ended. Five of them passed. The engine's scan shift
+and idle power checks were still running when the session had to end, and
+the run was stopped at 22:09 UTC by its process group, so ``make signoff``
+ended terminated and gave no status of its own.
+
+``make own-checks`` then ran all seven checks again in the same clone and
+build folder, from 22:27 to 23:22 UTC, with the clone checked out at
+d686b09. That commit differs from 238b54d only in the README, the
+documentation, this record and ``signoff/pending``, which no stage or
+check reads. No stage was rebuilt: each stage's digest came out as
+before. All seven checks pass, and ``make own-checks`` exits with 0. The
+machine had at most 32.6 GB in use (``free`` every 20 s), during the two
+Verilator builds of idle power. The table gives the second run's wall
+time and peak memory:
 
 =============  ======  =======  ==================================================
 Check          Wall s  Peak GB  Result
 =============  ======  =======  ==================================================
-scan_lane      283     0.5      PASS, 2 chains
-scan_engine    763     n/a      stopped, not run to its end, in its Icarus
-                                shift simulation (2,870 s in all in r26)
-xcheck         31      1.3      PASS
-layout         12      1.1      PASS, 54.0% and 60.0%, SLVT 29.4%, gated 96.9%
-flat_sta       607     2.9      PASS; func setup +13.2 ps SS, hold +5.8 ps FF;
+scan_lane      348     0.6      PASS, 2 chains (1,871 inverted, 1,870)
+scan_engine    2,855   3.8      PASS, 8 chains in 5,532 shift cycles: 0 to 5 of
+                                2,734 flops, 6 of 2,729 and 7 (``hclk``) of 227,
+                                both inverted
+xcheck         44      1.4      PASS
+layout         13      1.1      PASS, 54.0% and 60.0%, SLVT 29.4%, gated 96.9%
+flat_sta       593     3.0      PASS; func setup +13.2 ps SS, hold +5.8 ps FF;
                                 lane pins +86.4 ps SS, +10.6 ps FF; shift setup
                                 +212.4 ps SS, hold +5.8 ps FF
-clock_figures  255     1.3      PASS, ``clk`` spread 44.7 ps at SS (43.2 TT,
+clock_figures  289     1.3      PASS, ``clk`` spread 44.7 ps at SS (43.2 TT,
                                 48.5 FF); slew 56.9 ps at TT
-idle_power     763     n/a      stopped, not run to its end, full-load model
-                                built in 7.0 min and idle model building
-                                (4,042 s in all in r26)
+idle_power     3,271   5.2      PASS, engine 8.93% (4.794 of 53.684 mW), lane
+                                1.23% (0.168 of 13.679 mW), at TT
 =============  ======  =======  ==================================================
+
+The five checks that had passed in the first run gave the same figures in
+the second. Their wall times in the first run were 283, 31, 12, 607 and
+255 s. The scan shift check's Icarus simulation took 2,846 s, and every
+pin of both idle power runs had activity from the dump: 503,509 in the
+engine run and 91,216 in the lane run. The full-load case of the engine
+with its lanes reads 82.68 mW at TT and 79.52 mW at SS. Of this, 29.0 mW
+are the nine SRAMs at the specification's estimates, 13.45 and 13.47 mW
+the two lanes, 14.20 mW the engine's clock tree and 12.56 mW its other
+cells at TT. The idle ratios of both levels equal those that r26's
+layouts gave (``r26_gate_skew.rst``).
 
 The flat sessions:
 
@@ -120,14 +144,6 @@ shift slow  +212.4    +11.0    +3,990.1                +57.2                   P
 func fast   +237.8    +5.8     +416.5                  +10.6                   PASS
 shift fast  +432.3    +5.8     +4,740.1                +10.6                   PASS
 ==========  ========  =======  ======================  ======================  ======
-
-The engine's scan shift and idle power checks would have needed about
-another 35 and 55 minutes when the session had to end, and the run was
-stopped at 22:09 UTC by its process group, so ``make signoff`` ended
-terminated and gave no status of its own. Both stand in
-``signoff/pending``. The netlists and DEF that they read are byte for
-byte r26's, on which both passed (``r26_gate_skew.rst``), but that is
-not a run of r28.
 
 Hand-off views
 ==============

@@ -10,12 +10,12 @@ interference that is left. It is built as an ASAP7 hard macro at
 
 ![Routed engine, run r28](runs/csi_engine_final.png)
 
-**Status: the mended RTL of a4a686d gives SIGNOFF PASS at both levels from a clean build (r28), but it is not yet signed off: two of that run's own checks, the engine's scan shift and idle power, had not ended when the run was stopped, and they stand in `signoff/pending`.** r28 is one `make -j3 signoff` in a fresh clone of
+**Status: the mended RTL of a4a686d is signed off at both levels from a clean build (r28).** r28 is one `make -j3 signoff` in a fresh clone of
 238b54d with an empty build folder, followed by `make views` and the
 model check in the same clone (`runs/r28_clean_run.rst`). Both levels
 reached GDS in 4 h 45 min. `csi_lane` gives SIGNOFF PASS (26 checks; setup
 +52.4 ps at SS and hold +12.3 ps at FF) and `csi_engine` gives SIGNOFF PASS (29 checks; setup +13.2 ps at SS and hold +5.8 ps at FF in both modes at every corner, with every flop timed in shift).
-Five of the seven own checks pass on r28's layouts (lane scan shift, reset, layout figures, flat timing in both modes at SS and FF, clock figures with a `clk` spread of 44.7 ps at SS). The engine's netlist and DEF are byte for byte those of r26, on which the other two passed. `make views` (677 s) and the model check (469 s) in r28's clone pass all 42 checks.
+The run was stopped at 22:09 UTC while two of its seven own checks, the engine's scan shift and idle power, were still running. `make own-checks` then ran all seven again in the same clone and build folder, checked out at d686b09, which differs from 238b54d only in documents and `signoff/pending`, and rebuilt no stage. All seven pass: scan shift through every chain of both levels, reset, layout figures, flat timing in both modes at SS and FF, clock figures with a `clk` spread of 44.7 ps at SS, and idle power at 8.93% (engine) and 1.23% (lane) of full load. `make views` (677 s) and the model check (469 s) in r28's clone pass all 42 checks. `signoff/pending` is empty.
 
 The RTL is frozen at a4a686d. It mends three defects found after release
 1.0, each with a test in the engine bench that failed on the released RTL
@@ -46,7 +46,7 @@ buffers the lane's `scan_en` at its port instead.
 |---|---|---|---|
 | Core clock, setup with OCV | 904.2 ps, WNS >= 0 at sign-off | lane +52.4 ps SS, TNS 0 (func); engine func +13.2 ps SS, +175.5 TT, +234.9 FF; shift +212.4 ps SS, +356.6 TT, +432.3 FF with every flop timed | r28 (sign-off) |
 | Hold with OCV | >= 0 at every corner | lane +12.3 ps FF (func and shift); engine +5.8 ps FF, +12.0 TT, +11.0 SS, the same in func and shift | r28 (sign-off) |
-| Fabric clock | 2.5 ns | engine hclk paths +679.2 ps at SS (worst of the hclk group) | r12 (sign-off) |
+| Fabric clock | 2.5 ns | engine `hclk` group setup +678.9 ps at SS, hold +12.9 ps at FF (func) | r28 (sign-off) |
 | Modes | func and 100 MHz shift | both levels timed in both modes by sign-off with every flop timed in shift: the engine holds `scan_en` at 1 (50,085 timed endpoints over both modes), the lane leaves it free as a tester input (shift setup +4,575.0 ps SS) | r28 (sign-off) |
 | Port budgets | 410, 450 ps; AHB 1.25 / 1.1 ns | in the SDC; sign-off's engine port skew at most 18.2 ps (`clk`, FF) and 6.0 ps (`hclk`), within its clocks check | r28 (sign-off) |
 | DRC, LVS, antenna | clean | both levels: sign-off's deck with no failing item, LVS and routing checks pass; no antenna rules in the kit | r28 (sign-off) |
@@ -57,10 +57,10 @@ buffers the lane's `scan_en` at its port instead.
 | Static IR drop | 3% (engine 2.5%, lane 0.5%) | engine 1.73% VDD (12.1 mV), 1.64% VSS; lane 0.30% (2.09 mV) | r28 (sign-off) |
 | Power | | engine 92.78 mW on the workload, func, TT, with the lanes from the lane's run and the SRAMs at the specification's estimates; lane 13.70 mW | r28 (sign-off) |
 | SLVT share | <= 35% of cells over all levels | 29.4% (43,461 of 147,854 cells, routed engine and lanes) | `scripts/layout_figures.py`, r28 |
-| Idle lane power | <= 12% of its full load | not run to its end in r28 (signoff/pending); 1.23% of a full load of 13.679 mW at TT on r26's routed lane, whose netlist and DEF r28 repeats byte for byte | `scripts/idle_power.py`, r26 |
-| Idle power | <= 12% of full load | not run to its end in r28 (signoff/pending); 8.93% (4.794 of 53.684 mW) on r26's routed engine and lanes with their SPEF, whose netlists and DEF r28 repeats byte for byte | `scripts/idle_power.py`, r26 |
+| Idle lane power | <= 12% of its full load | 1.23% (0.168 of 13.679 mW at TT) on r28's routed lane with its SPEF | `scripts/idle_power.py`, r28 |
+| Idle power | <= 12% of full load | 8.93% (4.794 of 53.684 mW at TT, SRAMs left out of both) on r28's routed engine and lanes with their SPEF | `scripts/idle_power.py`, r28 |
 | Flops behind clock gates | >= 92% | 96.9% (18,764 of 19,360, routed engine and lanes) | `scripts/layout_figures.py`, r28 |
-| Scan chains | every chain shifts | lane 2 chains pass on r28's routed netlist; engine 8 chains: not run to its end in r28 (signoff/pending), passed on r26's routed netlist, which r28's `final.v` repeats byte for byte | `scripts/scan_shift.py`, r28 (lane), r26 (engine) |
+| Scan chains | every chain shifts | lane 2 chains and engine 8 chains (5,532 shift cycles) pass on r28's routed netlists | `scripts/scan_shift.py`, r28 |
 | Flat timing | both levels' routed netlists and SPEF, SS and FF, both modes | all four sessions pass: func setup +13.2 ps SS, hold +5.8 ps FF, across the lane pins setup +86.4 ps SS and hold +10.6 ps FF; shift setup +212.4 ps SS, hold +5.8 ps FF | `scripts/flat_sta.sh`, r28 |
 | Clock spread | `clk` registers within 50 ps at SS (closure goal) | engine 44.7 ps at SS, 43.2 TT, 48.5 FF: passes | `scripts/clock_figures.sh`, r28 |
 | Reset to known outputs | no unknown control output | pass | `scripts/xcheck.sh`, r28 |
@@ -107,12 +107,12 @@ the project's sign-off and judges every level.
 Builds go to `build/`, which may be a link to a cache folder. Every stage
 saves its database and reruns only when the content of its inputs changes.
 `make ci` builds from an empty `build/`; CI's run of the previous landing
-took 969 s. In r28, from an empty build folder, both levels reached GDS
+took 923 s. In r28, from an empty build folder, both levels reached GDS
 in 4 h 45 min (engine detailed route 9,913 s at 37.4 GB), the engine's
 sign-off run took 40 min, with at most 24.8 GB in use on the machine
 beside `make views`,
-`make views` 677 s and the model check 469 s (`runs/r28_clean_run.rst`).
-The own checks took about 1 h 7 min side by side in r26. Each stage writes
+`make views` 677 s and the model check 469 s, and the seven own checks
+55 min side by side, with at most 32.6 GB in use (`runs/r28_clean_run.rst`). Each stage writes
 its wall time and peak memory to `build/LEVEL/STAGE.time`.
 
 ## Documents
