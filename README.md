@@ -96,7 +96,7 @@ the project's sign-off and judges every level.
 | `bash scripts/check_engine_model.sh` | each engine Liberty model, late for setup and early for hold, against flat timing of the routed engine, per port group (`doc/integration.rst`) |
 | `python3 scripts/stage_times.py` | wall time, peak memory and hold buffers of every flow stage of both levels, as a table for run records |
 | `bash scripts/clock_figures.sh` | insertion, spread and clock pin slew of both routed levels at SS, TT and FF (`doc/checks.rst`) |
-| `make runs/csi_lane_final.png` | the layout picture above |
+| `make runs/csi_engine_final.png`, `make runs/csi_lane_final.png` | the layout picture above, and the routed lane |
 | `python3 scripts/scan_shift.py LEVEL` | scan shift simulation through every chain of the routed netlist (`doc/dft.rst`) |
 | `python3 scripts/layout_figures.py` | starting utilization, SLVT share and flops behind clock gates over all levels (`doc/checks.rst`) |
 | `bash scripts/flat_sta.sh` | flat timing of the engine with its lanes' netlists and SPEF, both modes at SS and FF (`doc/checks.rst`) |
