@@ -94,7 +94,7 @@ unit, the canceller and the lane are in ``unit_trial_synthesis.rst``.
 the picture of r26, whose DEF r28 repeats),
 ``csi_engine_place.png`` the placed engine of r11,
 ``csi_lane_place.png`` the placed lane of r05 and ``csi_lane_final.png``
-the routed lane of r08, written by ``make runs/LEVEL_place.png`` and
+the routed lane of r28, written by ``make runs/LEVEL_place.png`` and
 ``make runs/LEVEL_final.png``. ``signoff.csv`` holds the figures of the
 last recorded sign-off run of each level (r28 at both), written by ``signoff run
 --record``.

@@ -163,4 +163,5 @@ The reference arrivals and the model-against-flat table of the
 integration notes are this run's.
 
 ``make runs/csi_engine_final.png`` in the clone wrote a picture byte for
-byte that of r26.
+byte that of r26. ``make runs/csi_lane_final.png`` there wrote the routed
+lane's picture, which replaces that of r08 in ``runs/``.
